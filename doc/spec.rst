@@ -1,0 +1,310 @@
+loden-spmv specification
+========================
+
+loden-spmv multiplies a sparse matrix in blocked CSR form, with 2x2 FP16 register blocks, by an FP16 vector
+segment, and returns the exact FP32 sums of every block row. It sits in a sparse-solver accelerator with 64
+instances, one per HBM3E pseudo-channel on two stacks. Its clock is the channel's read stream, 307.2 Gb/s carried
+as one 256-bit beat per cycle, so the engine runs at 1.2 GHz (833 ps). It is one flat ASAP7 hard macro of about
+50,000 placed cells and eight SRAMs, with top module ``loden_spmv``.
+
+What the ports and registers show is specified in the loden-spmv interface document (doc/interface.rst). This
+document is the plan behind it: pipeline, units, floorplan, clocking, power and the sizes and margins that
+follow from the targets. The bank-conflict behaviour of the gather stage follows "Measurement and analysis of
+memory conflicts on vector multiprocessors" (Calahan and Bailey). Its section 3.2.2 (Steady-state Delay) resolves
+ties between conflicting accesses by the age of the request, which the arbiter here does within a row, and its
+section 3.3 (Effects of Technology: The C-2) models random accesses to interleaved banks, the case that sizes the
+request window here. Our banks are busy for one cycle only, so a conflict costs a cycle and never resonates.
+
+Targets
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - item
+     - target
+   * - clk
+     - 833 ps at SS (0.63 V, 100 C), hold met at FF; uncertainty 25 ps setup, 8 ps hold
+   * - hclk
+     - 1,667 ps, asynchronous to clk; uncertainty 50 ps setup, 8 ps hold
+   * - scan shift
+     - both clocks at 5 ns with ``scan_en`` = 1, 16 chains
+   * - matrix stream (west)
+     - 540 ps outside the block on every input and on ``s_axis_tready``
+   * - result stream (east)
+     - 375 ps outside the block, in and out
+   * - AHB-Lite (south)
+     - 800 ps outside the block, in and out, on hclk
+   * - outline
+     - 3:2 rectangle, west and east the short edges, 54% starting utilization
+   * - layers
+     - signals on M2 to M7, M8 and M9 for power only
+   * - IR drop
+     - 2.5% per rail, each SRAM taken at 1.0 mW on top of its Liberty power
+   * - Vt mix after recovery
+     - at least 30% RVT and at most 32% SLVT of placed standard cells, no timing violation at any corner
+   * - throughput (LANES = 4)
+     - 3.2 blocks per cycle on banded 12-block rows, 2.5 on random columns
+
+Every input is taken as driven by BUFx4_ASAP7_75t_R and every output as loading 5 fF, the assumption for an
+abutting block.
+
+Units and data flow
+-------------------
+
+Data flows from west to east. The matrix stream enters at the west edge, the x store and crossbar sit in the
+middle, and the lanes, reduction and rounding feed the result stream at the east edge. The register block sits
+at the south edge next to the AHB pins.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - module
+     - function
+   * - ``spmv_stream_in``
+     - capture registers at the west pins, input FIFO, ``s_axis_tready`` from a register by credit, ENABLE at the
+       pass boundary
+   * - ``spmv_unpack``
+     - holds the index beat, pairs its entries with the value beats into requests, writes x beats, detects
+       malformed passes, numbers rows, adds the close and pass-end entries at TLAST
+   * - ``spmv_xstore``, ``spmv_sram_bank``
+     - eight fakeram7_256x32 banks (4,096 x entries), bank address registers shared by reads and writes
+   * - ``spmv_gather``
+     - 16-entry request window, oldest-row arbiter, bank read issue, crossbar to the lanes, value delay, output
+       credit
+   * - ``spmv_lane`` (LANES copies)
+     - four exact FP16 products of one block, special flags, alignment into the fixed-point field
+   * - ``spmv_reduce`` (two copies, y0 and y1)
+     - carry-save tree over the lanes and the carry-save accumulator
+   * - ``spmv_round`` (two copies)
+     - carry-propagate add, normalization and rounding to FP32
+   * - ``spmv_stream_out``
+     - output FIFO, held-result rule and TLAST, ``m_axis`` registers at the east pins
+   * - ``spmv_counters``
+     - pass, block and conflict-stall counters, sticky error, ENABLE and clear crossings into clk, counter
+       snapshots toward hclk
+   * - ``spmv_regs``
+     - AHB-Lite slave on hclk, control, status, counter mirrors
+   * - ``spmv_cdc_sync``, ``spmv_cdc_reset``, ``spmv_clock_gate``
+     - level synchronizers, the ``rst_n`` synchronizer, and the ICG wrapper
+
+Pipeline
+--------
+
+Counting from a value beat at the pins in cycle 0, with no bank conflict:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - cycle
+     - step
+   * - 0
+     - the beat is captured in the west registers
+   * - 1
+     - the unpacker writes the beat's requests into the window
+   * - 2
+     - the arbiter grants requests and loads the bank address registers
+   * - 3
+     - the bank address registers drive the SRAMs
+   * - 4
+     - SRAM read data passes the crossbar into the lane's x register
+   * - 5
+     - x and the block value, which followed through a matched three-stage delay, enter the lane
+   * - 5 to 7
+     - two multiply stages and one alignment stage
+   * - 8 to 9
+     - carry-save tree over the lanes, then the accumulator
+   * - 10 to 13
+     - carry-propagate add, leading-one detection, normalization, rounding
+   * - 14
+     - result written into the output FIFO
+
+The gather latency is therefore 5 cycles, the most that the matched value path allows. Nothing after issue
+stalls. A close takes one output credit when it issues, and the output FIFO holds every result that can be in
+flight after issue, so back-pressure acts only at issue.
+
+Gather window and arbiter
+-------------------------
+
+The window has 16 fixed slots with an age order, so no compaction sits in the grant loop. Each slot holds a block
+request (block column, 64-bit value, row number, end flag), a close (the end of a row whose last entry had no
+block) or a pass-end marker. The unpacker numbers rows, and since rows arrive contiguously the oldest row's entries
+are those whose row number equals the oldest slot's.
+
+Each cycle the arbiter looks only at the oldest row. For every bank it takes that row's oldest request, and the
+lanes take the oldest LANES of those winners in age order. The row closes in the cycle whose grants leave none of
+its requests in the window, once its end entry is in the window. The close travels as a flag with that cycle's
+lane group, and a row with no block closes in a cycle of its own. Because the sum is exact, the order of the
+blocks within a row is free. A pass-end marker issues alone once it is the oldest entry.
+
+The unpacker decides from the free-slot count registered at the start of the cycle, so a slot that a grant frees
+is written again one cycle later. A value beat is taken only when all its requests fit.
+
+An x beat is written only when the window holds no block request. Every read of the previous pass has then
+passed the bank address registers, and since writes go through the same registers, the write follows the last
+read of the old segment.
+
+Conflict analysis
+~~~~~~~~~~~~~~~~~
+
+Banded rows of 12 consecutive block columns spread over all eight banks, so the oldest row issues four blocks a
+cycle and the stream, at 16 blocks in 5 cycles, is the limit. On random columns two blocks of a row often share a
+bank, and the window must hold enough of the row for the arbiter to find four different banks. The cycle model
+(``model/cycle_model.py``) measures this with the RTL's own refill timing.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - configuration
+     - banded
+     - random
+   * - 16-entry window, oldest-row issue, refill one cycle after the grant (the design)
+     - pending model run
+     - pending model run
+
+Arithmetic
+----------
+
+The exact sum is a two's-complement fixed-point field whose LSB is 2^-48, the product of the two smallest FP16
+subnormals. An FP16 operand with exponent field e and fraction f has the 11-bit integer significand
+M = {e != 0, f} and the scale max(e, 1). A product is Ma * Mb, 22 bits, shifted left by the sum of the scales less
+2, which is 0 to 58 places, so it fits 80 bits and a sign (81 bits). A row holds at most 2,048 blocks, or 4,096
+products per y entry of less than 2^32 each, so the sum stays below 2^44 and the field needs 92 bits and a sign
+(93 bits). FP32 overflow cannot occur and the smallest nonzero sum, 2^-48, is a normal FP32 number, so rounding
+has no overflow or subnormal case.
+
+Each lane forms the four products of its block in two stages (partial products and carry-save tree, then the
+carry-propagate add, since an 11 by 11 tree and its adder are about 860 ps in LVT at SS) and aligns them in a
+third. Each reduction adds the 2 x LANES terms of its y entry in a carry-save tree and accumulates the pair in a
+carry-save loop that closes in one cycle: a 4:2 compressor of the accumulator and the tree output, and the clear
+on close. Rounding adds the pair, takes the magnitude, finds the leading one, normalizes and rounds to nearest
+even.
+
+A NaN or infinity among a y entry's operands sets a flag that travels with the accumulator and gives 0x7FC00000.
+A zero sum gives +0.0 whatever the signs, so an empty row, which closes a cleared accumulator, gives +0.0 too.
+
+Clocks and resets
+-----------------
+
+clk and hclk are asynchronous. The engine, the counters and the input and output streams are on clk, and the
+register block is on hclk.
+
+``rst_n`` is sampled by a two-stage synchronizer, so both its assertion and its release act on clk edges. The
+synchronizer's output resets the ``s_axis_tready`` and ``m_axis_tvalid`` registers, and one register later it
+resets the rest of the engine. Both port outputs therefore change only on clk edges, fall before the engine is
+reset, and rise only after it has left reset. ASAP7's scan flops have no asynchronous reset, so every clk
+register resets synchronously. The minimum ``rst_n`` length of 16 clk and 8 hclk cycles covers the synchronizer,
+the staged reset, the clock gates, whose enables include the reset, and the return of both crossing handshakes to
+idle on the hclk side.
+
+``hresetn`` is released synchronously to hclk by the AHB rule, so it is the register block's synchronous reset
+with no synchronizer, and a transfer in the first cycle after it is taken. Its minimum length of 4 hclk cycles
+lets the clk side see the clear and snapshot requests fall before the hclk side samples them again.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 25 45
+
+   * - crossing
+     - scheme
+     - note
+   * - ENABLE, hclk to clk
+     - two-flop level synchronizer
+     - acts at the next pass boundary
+   * - CLEAR, hclk to clk
+     - four-phase request and acknowledge
+     - idle state is the reset state of either side
+   * - counter snapshot, clk to hclk
+     - holding register without reset, four-phase handshake
+     - data stable while the hclk side captures
+   * - BUSY, ERROR, clk reset, clk to hclk
+     - two-flop level synchronizers
+     - status only
+
+Clock gates (``spmv_clock_gate``, an ICG cell with its test enable on ``scan_en``) sit on each lane's pipeline and
+on each reduction's tree stage. Their enables include the engine reset, so a synchronous reset always gets the
+clock edges it needs.
+
+Floorplan
+---------
+
+The outline is a 3:2 rectangle with west and east as the short edges, sized so that the scan-mapped standard
+cells (every flop counted as SDFHx1) and the SRAMs fill 54% of the core at the floorplan. The plan's estimate was
+7,700 um2 of cells and 2,810 um2 of SRAM, near 171 by 114 um of core; the floorplan script computes it from the
+synthesized netlist.
+
+The west band holds the capture registers next to the 261 stream pins, the input FIFO, the unpacker and the
+window. Along a 114 um edge the stream pins get about 0.43 um each. The x store takes the middle: four SRAMs flush
+with the north core edge and four with the south, upright (R0 or MY), in facing pairs that share a pin channel of
+about 10 um, since every fakeram pin lies on one vertical edge on M4 and the channel needs room for hold buffers.
+The crossbar, the bank address registers and the value delay sit between the north and south rows. The east band
+holds the lanes, reductions, rounding and the output stage next to the ``m_axis`` pins. The clock, reset and scan
+pins are on the north edge.
+
+Port budgets
+~~~~~~~~~~~~
+
+Port delays count from the mean clock arrival at the registers, so the insertion delay cancels and each budget
+is the period less the outside delay and the uncertainty.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 20 45
+
+   * - path
+     - inside the block
+     - what must fit
+   * - ``s_axis`` input to capture register
+     - 833 - 540 - 25 = 268 ps
+     - input buffer, wire from the pin, setup
+   * - ``s_axis_tready`` register to pin
+     - 268 ps
+     - clock-to-output, output buffer, wire
+   * - ``m_axis`` in and out
+     - 833 - 375 - 25 = 433 ps
+     - as above, east edge
+   * - AHB in and out
+     - 1,667 - 800 - 50 = 817 ps
+     - address decode before the read-data register
+
+SRAM read and accumulator
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The SRAM read path runs from the SRAM clock (218 ps clock-to-output in the typical-only view, 240 ps with the
+10% derate) through an 8-to-1 crossbar and up to about 60 um of wire into the lane's x register, about 520 ps of
+the 808 ps available. The carry-save accumulator loop is two full-adder levels and a clear, about 340 ps in LVT.
+Both are estimates from the plan, to be replaced by placed timing.
+
+Power, clock tree and Vt
+------------------------
+
+There is one supply pair, VDD and VSS. M1 and M2 carry the rails, M5 and M6 the main straps, M7 sparse straps,
+and M8 and M9 power-only straps with the block's supply pins on M9. The SRAMs join the grid through their M4 pins
+by a macro grid. The drop is computed with each SRAM at its Liberty power plus 1.0 mW.
+
+The clk tree starts at the north pin, is built to the clock slew limit at the slow corner, and takes the SRAM
+clock pins on the register tree. Registers on port paths stay within 30 ps of the mean clock arrival.
+
+Synthesis maps with LVT first and SLVT only where a stage needs it. The RVT floor comes mainly from flops, hold
+buffers, the hclk domain, the FIFOs, the value delay and the rounding stages, whose paths have slack, because the
+multipliers, arbiter and crossbar stay LVT or SLVT. The closed database is recovered by an ECO that swaps cells to
+higher Vt by slack and reports TT leakage before and after.
+
+Scan
+----
+
+Sixteen chains are stitched by location on the placed database, fifteen on clk and one on hclk, since a chain
+does not mix clocks. No chain ends on a synchronizer's first stage. The shift mode runs both clocks at 200 MHz with
+``scan_en`` held at 1.
+
+Verification
+------------
+
+The reference model (``model/spmv_model.py``) computes bit-exact results for any beat sequence, including the
+malformed cases. The self-checking testbench (``tb/loden_spmv_tb.sv``) is written from the interface document,
+compares every result beat with the model's vectors in ``tests/cases/`` (made by ``tests/gen_cases.py``), and
+measures both throughput figures.
