@@ -179,7 +179,7 @@ Results
 
 Every index entry with the end bit gives one result beat, in the order of the entries, with y0 in
 ``m_axis_tdata[31:0]`` and y1 in ``m_axis_tdata[63:32]``. ``m_axis_tlast`` is 1 on the last result beat of a
-pass. A pass with no end entry gives no result beat. The engine holds ``m_axis_tdata`` and ``m_axis_tlast``
+pass. A pass with no end entry and no block gives no result beat. The engine holds ``m_axis_tdata`` and ``m_axis_tlast``
 stable while ``m_axis_tvalid`` is 1 and ``m_axis_tready`` is 0, and ``m_axis_tready`` may stay low for any time
 without loss. Back-pressure reaches ``s_axis_tready`` once the engine's buffers fill.
 
@@ -230,7 +230,10 @@ The engine never hangs on any beat sequence. Each case below sets the sticky ERR
    * - row of more than 2,048 blocks
      - not detected; the sum wraps as stated above
 
-A pass without an x beat is not an error. It computes with the entries that earlier passes left.
+A dropped beat that carries TLAST still ends the pass, and PASS counts it. An index beat that carries TLAST
+leaves all sixteen of its entries unpaired, so they are taken as empty. A reserved field sets ERROR on any entry
+of a taken index beat, paired or not. A pass without an x beat is not an error. It computes with the entries
+that earlier passes left.
 
 Registers
 ---------
@@ -327,7 +330,7 @@ snapshot returns the older one.
 
 - PASS counts the TLAST beats taken at ``s_axis``.
 - BLOCK counts the blocks issued to the lanes: every entry without the empty bit that was paired with a value
-  beat and not dropped.
+  beat and not dropped, whatever its operands.
 - STALL counts the clk cycles in which the oldest open row had a block in the issue window that could not issue
   because an older block of the same row took its bank, while a lane was free and the output had credit.
 

@@ -136,8 +136,11 @@ are those whose row number equals the oldest slot's.
 
 Each cycle the arbiter looks only at the oldest row. For every bank it takes that row's oldest request, and the
 lanes take the oldest LANES of those winners in age order. The row closes in the cycle whose grants leave none of
-its requests in the window, once its end entry is in the window. The close travels as a flag with that cycle's
-lane group, and a row with no block closes in a cycle of its own. Because the sum is exact, the order of the
+its requests in the window, once its end entry has been seen. Blocks of a row issue out of order, so the
+end-flagged block can leave before an older block of the row that lost its bank. The arbiter therefore keeps a
+registered flag for the oldest row, set when its end-flagged block issues without closing it and cleared on the
+close. The close travels as a flag with that cycle's lane group, and a row with no block closes in a cycle of its
+own. Because the sum is exact, the order of the
 blocks within a row is free. A pass-end marker issues alone once it is the oldest entry.
 
 The unpacker decides from the free-slot count registered at the start of the cycle, so a slot that a grant frees
@@ -163,8 +166,41 @@ bank, and the window must hold enough of the row for the arbiter to find four di
      - banded
      - random
    * - 16-entry window, oldest-row issue, refill one cycle after the grant (the design)
-     - pending model run
-     - pending model run
+     - 3.200
+     - 3.107
+   * - the same on random seeds 2 to 5
+     -
+     - 3.113 to 3.118
+   * - 8-entry window
+     -
+     - 2.585
+   * - 4-entry window
+     -
+     - 1.515
+   * - strict in-order issue, 16 entries
+     -
+     - 2.704
+   * - strict in-order issue, 8 entries
+     -
+     - 2.511
+   * - LANES = 3
+     - 3.000
+     - 2.702
+   * - LANES = 5 or 6
+     - 3.200
+     - 3.178 to 3.184
+   * - input FIFO of 2 beats (3 or more gives the design's figures)
+     - 2.133
+     - 2.133
+
+Each figure is one pass of 256 x beats and 1,200 groups of 12-block rows, counted at ``s_axis`` between index
+beats over the middle 960 groups, with the source always valid and the sink always ready (random seed 1 unless
+stated). They come from ``python3 model/cycle_model.py --pattern banded`` and ``--pattern random``, with
+``--window``, ``--order strict``, ``--lanes``, ``--input-depth`` and ``--seed`` for the other rows. The plan's
+estimate of 3.0 for an 8-entry window does not hold with this refill timing, because a value beat needs four
+slots that were free at the start of the cycle. The 16-entry window keeps a margin of 24% over the 2.5 target on
+random columns. The conflict-stall counter is zero on the banded pattern and nonzero in 24% of the random
+pattern's cycles.
 
 Arithmetic
 ----------
