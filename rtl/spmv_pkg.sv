@@ -1,7 +1,7 @@
 package spmv_pkg;
 
   // engine size
-  localparam int LANES = 4;
+  localparam int LANES = 3;
   localparam int BANKS = 8;
   localparam int WINDOW = 16;
   localparam int XWORDS = 256;
