@@ -303,6 +303,8 @@ Control
 
 ENABLE is 0 after ``hresetn``. While it is 0 the engine takes no beat of a new pass. Clearing ENABLE during a
 pass takes effect after that pass's TLAST beat has been taken, so a started pass always completes and drains.
+Until then ``s_axis_tready`` is 1 at most every other cycle, because ``s_axis_tready`` comes from a register and
+the engine cannot know in advance which beat carries TLAST.
 Setting it lets ``s_axis_tready`` rise within 8 clk cycles after the write's data phase, when the engine has
 credit and is out of reset.
 
