@@ -227,9 +227,8 @@ The engine never hangs on any beat sequence. Each case below sets the sticky ERR
      - the row is closed as if its last entry had the end bit, and gives a result beat
    * - index entry with a nonzero reserved field
      - the reserved bits are ignored
-   * - row of more than 2,048 blocks
-     - not detected; the sum wraps as stated above
 
+A row of more than 2,048 blocks is not detected and does not set ERROR. Its sum wraps as stated above.
 A dropped beat that carries TLAST still ends the pass, and PASS counts it. An index beat that carries TLAST
 leaves all sixteen of its entries unpaired, so they are taken as empty. A reserved field sets ERROR on any entry
 of a taken index beat, paired or not. A pass without an x beat is not an error. It computes with the entries
@@ -241,7 +240,8 @@ Registers
 The block decodes a 4 KB window from ``haddr[11:0]``. Every register is 32 bits wide, the block ignores
 ``haddr[1:0]`` and ``hsize`` and takes every access as a word access. ``hreadyout`` is always 1 and ``hresp``
 is always OKAY. Reads of unmapped addresses return 0 and writes to them, or to read-only registers, are
-ignored. A transfer is taken when ``hsel``, ``hready`` and ``htrans[1]`` are 1.
+ignored. Bits that the table does not name read 0. A transfer is taken when ``hsel``, ``hready`` and
+``htrans[1]`` are 1.
 
 .. list-table::
    :header-rows: 1
@@ -306,7 +306,8 @@ pass takes effect after that pass's TLAST beat has been taken, so a started pass
 Until then ``s_axis_tready`` is 1 at most every other cycle, because ``s_axis_tready`` comes from a register and
 the engine cannot know in advance which beat carries TLAST.
 Setting it lets ``s_axis_tready`` rise within 8 clk cycles after the write's data phase, when the engine has
-credit and is out of reset.
+credit and is out of reset. Clearing it while no pass is open holds ``s_axis_tready`` low within the same
+8 clk cycles.
 
 Writing CLEAR with 1 starts a clear. The counters and ERROR are zeroed in the clk domain in one clk cycle. An
 event in that cycle is not counted. CLEAR_PENDING is 1 from the write until the clear has been done and its

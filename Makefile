@@ -1,0 +1,55 @@
+# loden-spmv build and test entry points
+
+SHELL := /bin/bash
+PYTHON ?= python3
+JOBS ?= 8
+CONFIG = signoff/loden_spmv.toml
+SIGNOFF_DIR = build/signoff
+
+.PHONY: help ci model cases cases-check bench mutants early check-floorplan signoff clean
+
+help:
+	@echo "make ci              what CI runs: model, cases, bench and mutants, flow to global placement, early sign-off, floorplan check"
+	@echo "make model           reference model self-test and cycle-model throughput"
+	@echo "make cases           regenerate tests/cases from the reference model"
+	@echo "make bench           signoff lock, design and bench checks"
+	@echo "make flow-place      synthesis through detailed placement (build/flow)"
+	@echo "make early           signoff --early on the globally placed database"
+
+include flow/flow.mk
+
+model:
+	$(PYTHON) model/test_model.py
+	$(PYTHON) model/cycle_model.py --pattern banded
+	$(PYTHON) model/cycle_model.py --pattern random
+
+cases:
+	$(PYTHON) tests/gen_cases.py --out tests/cases
+
+# The committed vectors must be what the generator makes from the model now
+cases-check:
+	rm -rf build/cases && mkdir -p build/cases
+	$(PYTHON) tests/gen_cases.py --out build/cases
+	diff -r tests/cases build/cases
+
+bench:
+	signoff run $(CONFIG) -j $(JOBS) --only lock,design,bench --out $(SIGNOFF_DIR)/bench
+
+mutants:
+	signoff run $(CONFIG) -j $(JOBS) --only lock,design,bench,mutants --out $(SIGNOFF_DIR)/function
+
+early: flow-gplace
+	signoff run $(CONFIG) -j $(JOBS) --early $(FLOW_DIR)/gplace.odb --out $(SIGNOFF_DIR)/early
+
+check-floorplan: flow-gplace
+	$(MAKE) flow-check PLACED=$(FLOW_DIR)/gplace.odb
+
+ci:
+	$(PYTHON) model/test_model.py
+	$(MAKE) cases-check
+	$(MAKE) mutants
+	$(MAKE) early
+	$(MAKE) check-floorplan
+
+clean:
+	rm -rf build/*
