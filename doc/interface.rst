@@ -412,7 +412,8 @@ The stream carries at most 16 blocks every 5 cycles (3.2 blocks per cycle). With
 that rate on banded matrices of 12-block rows with consecutive columns, and at least 2.5 blocks per cycle on
 12-block rows with uniformly random columns, with the source always valid and the sink always ready. Below four
 lanes both figures scale by LANES/4. Each figure is counted at ``s_axis`` over a whole number of 5-beat groups
-in steady state.
+in steady state. On banded rows every row of 12 blocks spreads over all eight banks, so the engine issues LANES
+blocks in every cycle that the stream allows, and the banded figure is min(LANES, 3.2) to within 1%.
 
 Scan
 ----

@@ -842,6 +842,12 @@ module loden_spmv_tb;
           fail($sformatf("%s is %0.4f, below the specification's %0.2f for %0d lanes", figure, measured_rate[i],
                          target * real'(lanes < 4 ? lanes : 4) / 4.0, lanes));
     end
+    if (stall_free && measured_count > 0) begin
+      real full_rate = real'(lanes) < 3.2 ? real'(lanes) : 3.2;
+      if (measured_rate[0] < 0.99 * full_rate)
+        fail($sformatf("%s is %0.4f, below the %0.2f that %0d lanes give on banded rows", figure, measured_rate[0],
+                       full_rate, lanes));
+    end
     $display("FIGURE cycles %0d", clk_cycle - start_cycle);
     check_counters(figure);
     check_stalls(stall_free, figure);
