@@ -15,8 +15,11 @@ help:
 	@echo "make bench           signoff lock, design and bench checks"
 	@echo "make flow-place      synthesis through detailed placement (build/flow)"
 	@echo "make early           signoff --early on the globally placed database"
+	@echo "make reset-x         four-state reset simulation in Icarus"
+	@echo "make scan-shift      scan shift simulation through every chain of the stitched database"
 
 include flow/flow.mk
+include tests/sim/sim.mk
 
 model:
 	$(PYTHON) model/test_model.py
@@ -47,6 +50,7 @@ check-floorplan: flow-gplace
 ci:
 	$(PYTHON) model/test_model.py
 	$(MAKE) cases-check
+	$(MAKE) reset-x
 	$(MAKE) mutants
 	$(MAKE) early
 	$(MAKE) check-floorplan

@@ -1,0 +1,17 @@
+# Asynchronous reset and clock crossings, the same in every mode
+
+# rst_n is asynchronous to clk and only feeds the two-stage reset synchronizer, which
+# retimes both edges, so its wire to the first stage is bounded to one clk period.
+set_max_delay 833 -ignore_clock_latency -from $reset_input
+# Both edges are retimed by the synchronizer, so rst_n has no hold requirement.
+set_false_path -hold -from $reset_input
+
+# clk and hclk are asynchronous, and every crossing ends in a synchronizer or in a
+# handshake that holds its data stable, so only the path delay is bounded, to one clk period.
+set_max_delay 833 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks hclk]
+# As above, from hclk to clk.
+set_max_delay 833 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk]
+# No hold relation exists between the asynchronous clocks.
+set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk]
+# As above, from hclk to clk.
+set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]

@@ -1,0 +1,50 @@
+Runs
+====
+
+One row per run that decided something. Setup is at SS and hold at FF, in ps, from the stage's own report
+(ideal clocks before the clock tree). Cells are placed standard cells without taps, area is the standard-cell
+area in um2. A dash means the stage did not produce the figure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - WNS
+     - TNS
+     - hold WNS
+     - overflow
+     - DRC
+     - area
+     - cells
+   * - synth-lanes4 (:doc:`synth-lanes`)
+     - before db1ddd6
+     - synthesis
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 12,101
+     - 76,979
+   * - synth-lanes3 (:doc:`synth-lanes`)
+     - db1ddd6
+     - synthesis
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 11,151
+     - 69,880
+   * - place-1 (:doc:`place-1`)
+     - working tree after 3eb38d2
+     - detailed placement
+     - +9.5
+     - 0
+     - -14.8
+     - -
+     - -
+     - 11,652
+     - 64,484
