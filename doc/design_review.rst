@@ -21,30 +21,32 @@ it. Bench runs are named by their ``+test`` argument in ``design.json``.
      - high
      - Every end entry is an in-order close with one output credit. A close hands the accumulator and its flags
        to rounding and clears both in the same cycle.
-     - ``test=arith``: empty row after a nonzero row and after a NaN row; ``test=backpressure``: 16 empty rows
-       under held back-pressure
+     - ``test=review``: empty rows after a nonzero row and after a NaN row, and 16 empty rows while the sink
+       holds TREADY low
    * - R2
      - Blocks of a row issue out of order, so closing on the end-flagged block drops a block granted later
        (entries on banks 4, 4, 4, 5, 6, 7, 0, 1 with the end on the last).
      - high
      - The row closes in the cycle whose grants leave none of its requests in the window, once its end entry is
        there. The close travels with that cycle's lane group.
-     - ``test=conflict``: that case; ``test=random``: every beat against the model
+     - ``test=review``: that case; ``test=random_columns``: every beat against the model
    * - R3
      - TLAST cannot be put on the pass's last row when the pass ends in pads and the TLAST beat comes late.
      - high
      - The output stage holds its newest result until the next result or the pass-end marker arrives.
-     - ``test=conflict``: pass ending in pads with TVALID paused before the TLAST beat
+     - ``test=review``: pass ending in pads with TVALID paused before the TLAST beat
    * - R4
      - Toggle crossings for ENABLE and clear break when one domain alone is reset.
      - high
      - ENABLE crosses as a level, CLEAR as a four-phase handshake whose idle state is either side's reset state.
-     - ``test=resets``: each reset alone after odd and even numbers of ENABLE and CLEAR writes
+     - ``test=registers``: each reset alone after odd and even numbers of ENABLE and of CLEAR writes;
+       ``test=crossings``: resets in each phase of the ENABLE and clear crossings
    * - R5
      - The first AHB access after ``hresetn`` is lost behind a reset synchronizer.
      - high
      - ``hresetn`` is the hclk domain's synchronous reset directly, as the AHB rule allows.
-     - ``test=resets``: write in the first hclk cycle after ``hresetn`` rises, read back
+     - ``test=resets`` and ``test=crossings``: a CTRL write in the first hclk cycle after ``hresetn`` rises,
+       read back
    * - R6
      - A stream handshake completes on the edge after ``rst_n`` falls, while the engine behind it resets.
      - medium
@@ -56,8 +58,8 @@ it. Bench runs are named by their ``+test`` argument in ``design.json``.
      - medium
      - The holding register has no reset. Mirrors read zero while the clk reset is seen and after a clear, and a
        snapshot taken before the clear is dropped.
-     - ``test=registers``: reads right after ``rst_n`` alone and after a clear; ``test=resets``: ``rst_n``
-       during a snapshot
+     - ``test=registers``: zero reads right behind a clear; ``test=resets``: STATUS and counters while the clk
+       domain is in reset; ``test=crossings``: each reset during a snapshot in flight
    * - R8
      - The outline was sized from the netlist before the scan swap, so the floorplan starts near 58%.
      - medium
@@ -67,7 +69,7 @@ it. Bench runs are named by their ``+test`` argument in ``design.json``.
      - A window refilled a cycle late gives under 2.7 blocks per cycle on random columns with 8 entries.
      - medium
      - A 16-entry window, with the cycle model using the RTL's own refill timing.
-     - ``model/cycle_model.py``; ``test=random`` prints the figure
+     - ``model/cycle_model.py`` (3.107 at four lanes); ``test=random_columns`` prints the figure
    * - R10
      - The multiply stage and the arbiter loop are tight at the slow corner.
      - medium
@@ -79,24 +81,25 @@ it. Bench runs are named by their ``+test`` argument in ``design.json``.
      - high
      - ``rst_n`` is synchronized on assertion as well as release. The port registers reset first and the engine
        one cycle later, and there is no asynchronous gate.
-     - ``test=resets``: monitor that both outputs change only on clk edges and no handshake completes once the
-       reset has begun
+     - ``test=resets``: ``rst_n`` in each phase of a stream transfer, with a monitor that both outputs change
+       only right after clk edges and that no handshake completes once the reset has begun
    * - R12
      - After ``rst_n`` alone the rest of an interrupted x segment is taken as a new pass and loads x at the wrong
        addresses, with no error.
      - medium
      - The interface requires the source to drop the interrupted pass and start again from its first x beat,
        and the sink to drop the partial results. The block cannot detect the case.
-     - ``test=resets``: reset in the middle of a 256-beat segment, then a new pass
+     - ``test=resets``: ``rst_n`` in the middle of a full x segment, then a new pass from x beat 0
    * - R13
      - Closed clock gates keep the synchronous reset from clearing the accumulator when ``rst_n`` comes during an
        input pause, so the next row adds to the old partial sum.
      - high
      - Every clock gate's enable includes the engine reset, and the minimum reset length covers the gate's
        enable latency.
-     - ``test=resets``: reset during a mid-row pause, then a new pass
+     - ``test=resets``: ``rst_n`` while the stream pauses in the middle of a row with a NaN in it, then a new
+       pass
    * - R14
      - Clearing ENABLE in mid-pass blocks the input, so the held last result never leaves.
      - medium
      - ENABLE low acts only at a pass boundary, after the pass's TLAST beat has been taken.
-     - ``test=registers``: ENABLE cleared after a row's end beat in mid-pass
+     - ``test=registers``: ENABLE cleared after a row-ending beat in mid-pass; the pass drains with its TLAST

@@ -39,7 +39,7 @@ area in um2. A dash means the stage did not produce the figure.
      - 11,151
      - 69,880
    * - place-1 (:doc:`place-1`)
-     - working tree after 3eb38d2
+     - 24053d1
      - detailed placement
      - +9.5
      - 0

@@ -7,21 +7,26 @@ closed at 1.2 GHz, with eight 256x32 SRAMs holding the 4,096-entry x segment, a 
 oldest-first bank arbiter, three multiply lanes and a 93-bit carry-save accumulator for each half of the block
 row. Software controls it over AHB-Lite.
 
-The layout picture and the sign-off figures will stand here once the design is placed.
+![placed layout, flops coloured by unit: stream input red, gather purple, lanes blue, reduction and rounding green, output brown, registers yellow](runs/place-1.png)
+
+The picture is the placed design of run place-1 (west edge on the left): the matrix stream enters at the west,
+the eight SRAMs of the x store stand in two rows, and the lanes, reduction and output stage run to the east.
 
 ## Targets and results
 
-| target | specification | measured | run |
+| target | specification | measured | run, commit |
 | --- | --- | --- | --- |
-| clk period at SS | 833 ps, setup met | not yet placed | |
-| hold at FF | met | not yet placed | |
-| banded throughput (3 lanes) | 2.4 blocks per cycle | see bench | `make bench` |
-| random-column throughput (3 lanes) | 1.875 blocks per cycle | see bench | `make bench` |
-| outline | 3:2, 54% starting utilization | not yet placed | |
-| IR drop | 2.5% per rail | not yet routed | |
-| Vt mix after recovery | >= 30% RVT, <= 32% SLVT | not yet recovered | |
+| clk setup at SS | 833 ps, WNS >= 0 | +9.5 ps after placement, ideal clocks | place-1, 24053d1 |
+| hold at FF | WNS >= 0 | -14.8 ps before the clock tree and hold repair | place-1, 24053d1 |
+| banded throughput (3 lanes) | 2.4 blocks per cycle | 2.9994 | bench, 3eb38d2 |
+| random-column throughput (3 lanes) | 1.875 blocks per cycle | 2.708 | bench, 3eb38d2 |
+| outline | 3:2, 54% starting utilization | 179.28 x 118.80 um core (1.509), 53.9% | place-1, 24053d1 |
+| size | about 50,000 placed cells | 64,484 placed cells at LANES = 3 | place-1, 24053d1 |
+| IR drop | 2.5% per rail | not yet routed (an estimate outside sign-off gave 4.1%) | place-1 |
+| Vt mix after recovery | >= 30% RVT, <= 32% SLVT | 99.7% LVT before recovery | place-1 |
 
-The design is not signed off. Every open item stands in `signoff/pending` with its figure and reason.
+The design is not signed off: it is placed, not yet routed. Every open item stands in `signoff/pending` with
+its figure and reason. The run records are in `runs/`.
 
 ## Layout of the repository
 
