@@ -6,10 +6,10 @@ JOBS ?= 8
 CONFIG = signoff/loden_spmv.toml
 SIGNOFF_DIR = build/signoff
 
-.PHONY: help ci model cases cases-check bench mutants early check-floorplan signoff clean
+.PHONY: help ci model cases cases-check bench function early check-floorplan signoff clean
 
 help:
-	@echo "make ci              what CI runs: model, cases, bench and mutants, flow to global placement, early sign-off, floorplan check"
+	@echo "make ci              what CI runs: model, cases, bench, mutants and coverage, flow to global placement, early sign-off, floorplan check"
 	@echo "make model           reference model self-test and cycle-model throughput"
 	@echo "make cases           regenerate tests/cases from the reference model"
 	@echo "make bench           signoff lock, design and bench checks"
@@ -38,8 +38,8 @@ cases-check:
 bench:
 	signoff run $(CONFIG) -j $(JOBS) --only lock,design,bench --out $(SIGNOFF_DIR)/bench
 
-mutants:
-	signoff run $(CONFIG) -j $(JOBS) --only lock,design,bench,mutants --out $(SIGNOFF_DIR)/function
+function:
+	signoff run $(CONFIG) -j $(JOBS) --only lock,design,bench,mutants,coverage --out $(SIGNOFF_DIR)/function
 
 early: flow-gplace
 	signoff run $(CONFIG) -j $(JOBS) --early $(FLOW_DIR)/gplace.odb --out $(SIGNOFF_DIR)/early
@@ -51,7 +51,7 @@ ci:
 	$(PYTHON) model/test_model.py
 	$(MAKE) cases-check
 	$(MAKE) reset-x
-	$(MAKE) mutants
+	$(MAKE) function
 	$(MAKE) early
 	$(MAKE) check-floorplan
 	@echo "ci: 6 passed, 0 failed"

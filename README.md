@@ -53,6 +53,6 @@ configures in `signoff/` and never wraps or copies.
     make ci
 
 This runs the reference model's self-test, checks that `tests/cases/` is what the generator makes, runs
-`signoff run signoff/loden_spmv.toml --only lock,design,bench,mutants`, the flow through global placement,
+`signoff run signoff/loden_spmv.toml --only lock,design,bench,mutants,coverage`, the flow through global placement,
 `signoff run --early` on the placed database and the floorplan check. `.ci/run` installs what it needs and
 calls it.
