@@ -49,3 +49,8 @@ reason = "clear acknowledge, snapshot request and status levels from clk, each t
 scheme = "qualified"
 from = ["u_counters.snap_data"]
 reason = "holding register without reset, stable while its request is high; u_regs captures it only on the synchronized request"
+
+[[allow]]
+what = "unread_input"
+names = ["hsize", "htrans[0]", "haddr[0]", "haddr[1]", "hwdata[2]", "hwdata[3]", "hwdata[4]", "hwdata[5]", "hwdata[6]", "hwdata[7]", "hwdata[8]", "hwdata[9]", "hwdata[10]", "hwdata[11]", "hwdata[12]", "hwdata[13]", "hwdata[14]", "hwdata[15]", "hwdata[16]", "hwdata[17]", "hwdata[18]", "hwdata[19]", "hwdata[20]", "hwdata[21]", "hwdata[22]", "hwdata[23]", "hwdata[24]", "hwdata[25]", "hwdata[26]", "hwdata[27]", "hwdata[28]", "hwdata[29]", "hwdata[30]", "hwdata[31]"]
+reason = "AHB inputs that the register map does not use: every access is taken as a word access, so hsize and haddr[1:0] are ignored, htrans[0] only tells SEQ from NONSEQ, and CTRL has two bits"
