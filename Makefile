@@ -15,10 +15,13 @@ help:
 	@echo "make bench           signoff lock, design and bench checks"
 	@echo "make flow-place      synthesis through detailed placement (build/flow)"
 	@echo "make early           signoff --early on the globally placed database"
+	@echo "make flow-final      the routed design, GDS, netlist, SDC and LEF (build/flow)"
+	@echo "make signoff         everything from a clean checkout, then signoff and the project's own checks"
 	@echo "make reset-x         four-state reset simulation in Icarus"
 	@echo "make scan-shift      scan shift simulation through every chain of the stitched database"
 
 include flow/flow.mk
+include flow/backend.mk
 include tests/sim/sim.mk
 
 model:
@@ -55,6 +58,23 @@ ci:
 	$(MAKE) early
 	$(MAKE) check-floorplan
 	@echo "ci: 6 passed, 0 failed"
+
+# The whole sign-off: signoff itself, then the checks it leaves to the project. Every check
+# runs; an own check that fails counts only if its key does not stand in signoff/pending.
+FAILED = $(SIGNOFF_DIR)/failed.txt
+OWN_CHECK = if $(2); then echo "own check $(1): pass"; \
+	elif grep -q '^$(1) ' signoff/pending; then echo "own check $(1): open, listed in signoff/pending"; \
+	else echo "own check $(1): FAIL"; echo $(1) >> $(FAILED); fi
+
+signoff: flow-final
+	@mkdir -p $(SIGNOFF_DIR) && rm -f $(FAILED)
+	signoff run $(CONFIG) -j $(JOBS) --out $(SIGNOFF_DIR)/loden_spmv || echo signoff >> $(FAILED)
+	@$(call OWN_CHECK,scan_shift,$(MAKE) scan-shift SCAN_ODB=$(FLOW_DIR)/6_final.odb)
+	@$(call OWN_CHECK,reset_x,$(MAKE) reset-x)
+	@$(call OWN_CHECK,floorplan,$(MAKE) flow-check PLACED=$(FLOW_DIR)/6_final.odb)
+	@$(call OWN_CHECK,clock_tree,$(MAKE) clock-tree)
+	@$(call OWN_CHECK,vt_mix,$(MAKE) vt-mix)
+	@if [ -s $(FAILED) ]; then echo "make signoff: failed: $$(tr '\n' ' ' < $(FAILED))"; exit 1; fi
 
 clean:
 	rm -rf build/*

@@ -1,8 +1,9 @@
 # Asynchronous reset and clock crossings, the same in every mode
 
 # rst_n is asynchronous to clk and only feeds the two-stage reset synchronizer, which
-# retimes both edges, so its wire to the first stage is bounded to one clk period.
-set_max_delay 833 -ignore_clock_latency -from $reset_input
+# retimes both edges, so its wire to the first stage is bounded to one clk period of the
+# mode. In shift mode the tester's 2 ns on every input would not fit a bound of 833 ps.
+set_max_delay [get_property [get_clocks clk] period] -ignore_clock_latency -from $reset_input
 # Both edges are retimed by the synchronizer, so rst_n has no hold requirement.
 set_false_path -hold -from $reset_input
 
