@@ -33,25 +33,24 @@ modes = ["func"]
 reason = "rst_n is asynchronous to clk and is sampled by the two-stage reset synchronizer u_reset"
 
 [[crossing]]
-scheme = "other"
-from = ["rst_n"]
-modes = ["shift"]
-reason = "in shift mode the reset synchronizer's flops are scan cells and rst_n is static"
-
-[[crossing]]
 scheme = "synchroniser"
-from = ["u_regs.enable_out", "u_regs.clear_req_out", "u_regs.snap_ack_out"]
+from = ["enable_raw", "clear_req_raw", "snap_ack_raw"]
 reason = "ENABLE level, clear request and snapshot acknowledge from hclk, each through a two-flop synchronizer in u_counters"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_counters.clear_ack", "u_counters.snap_req", "u_counters.error", "u_counters.busy_out", "u_counters.clk_reset"]
-reason = "clear acknowledge, snapshot request and status levels from clk, each through a two-flop synchronizer in u_regs"
+from = ["clear_ack", "snap_req", "error", "busy_out", "clk_reset"]
+reason = "clear acknowledge, snapshot request and the status levels from clk, each through a two-flop synchronizer in u_regs"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_counters.snap_data"]
-reason = "holding register without reset, stable while its request is high; u_regs captures it only on the synchronized request"
+from = ["snap_data"]
+reason = "holding register without reset, stable while its request is high; u_regs captures it into the mirrors only on the synchronized request"
+
+[[allow]]
+what = "constant_output"
+names = ["hreadyout", "hresp"]
+reason = "the register block has no wait states and no error response, so HREADYOUT is always 1 and HRESP always OKAY"
 
 [[allow]]
 what = "unread_input"
