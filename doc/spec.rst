@@ -4,8 +4,11 @@ loden-spmv specification
 loden-spmv multiplies a sparse matrix in blocked CSR form, with 2x2 FP16 register blocks, by an FP16 vector
 segment, and returns the exact FP32 sums of every block row. It sits in a sparse-solver accelerator with 64
 instances, one per HBM3E pseudo-channel on two stacks. Its clock is the channel's read stream, 307.2 Gb/s carried
-as one 256-bit beat per cycle, so the engine runs at 1.2 GHz (833 ps). It is one flat ASAP7 hard macro of about
-50,000 placed cells and eight SRAMs, with top module ``loden_spmv``.
+as one 256-bit beat per cycle, so the engine runs at 1.2 GHz (833 ps). It is one flat ASAP7 hard macro with
+eight SRAMs and top module ``loden_spmv``. It was planned at about 50,000 placed cells with four lanes. Each lane
+came out at about 7,850 cells, so LANES is 3, the nearest to that size in the accepted range of 3 to 6. At three
+lanes the design has 69,880 cells at the first synthesis and 71,186 placed after routing (runs synth-lanes and
+route-1).
 
 What the ports and registers show is specified in the loden-spmv interface document (doc/interface.rst). This
 document is the plan behind it: pipeline, units, floorplan, clocking, power and the sizes and margins that

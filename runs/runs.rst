@@ -48,3 +48,13 @@ area in um2. A dash means the stage did not produce the figure.
      - -
      - 11,652
      - 64,484
+   * - route-1 (:doc:`route-1`)
+     - 1eaa42b
+     - final, whole sign-off
+     - +13.1
+     - 0
+     - +1.5
+     - 0
+     - 0
+     - 9,353
+     - 71,186
