@@ -76,7 +76,12 @@ netlist's names and an allowance. These were the failures that remain:
   The synthesized netlist passes every run, and equiv proves the final netlist equal to it with
   ``scan_en`` = 0, so the netlist's logic is right. The difference lies in how the simulation schedules it.
   Candidates are the clock-tree buffers in front of the flops and SRAMs, which have no delay in this simulation,
-  and the ICGx4 cells, which are inlined as latches. The cause has not been found yet.
+  and the ICGx4 cells, which are inlined as latches. Signoff's flattened netlist ties every flop and SRAM of
+  the free tree to the clk port itself, so the free tree's buffers cannot cause a race. In a copy of that
+  netlist the 21 inlined latches were replaced with instances of the ICGx1 model, and test=arith failed with the
+  same first result, so the inlined latches are not the cause either. In test=review an empty row came out with
+  the same nonzero value in both halves (``c21bf000c21bf000``, expected 0), which points at the accumulators or
+  their close rather than the x store. The cause has not been found yet.
 - power and ir: both take their activity from the same workload on the final netlist, so they have no figure.
 - record: no ``runs/signoff.csv`` until a whole run passes.
 
