@@ -68,7 +68,7 @@ OWN_CHECK = if $(2); then echo "own check $(1): pass"; \
 
 signoff: flow-final
 	@mkdir -p $(SIGNOFF_DIR) && rm -f $(FAILED)
-	signoff run $(CONFIG) -j $(JOBS) --out $(SIGNOFF_DIR)/loden_spmv || echo signoff >> $(FAILED)
+	signoff run $(CONFIG) -j $(JOBS) $(SIGNOFF_ARGS) --out $(SIGNOFF_DIR)/loden_spmv || echo signoff >> $(FAILED)
 	@$(call OWN_CHECK,scan_shift,$(MAKE) scan-shift SCAN_ODB=$(FLOW_DIR)/6_final.odb)
 	@$(call OWN_CHECK,reset_x,$(MAKE) reset-x)
 	@$(call OWN_CHECK,floorplan,$(MAKE) flow-check PLACED=$(FLOW_DIR)/6_final.odb)

@@ -259,8 +259,17 @@ module loden_spmv_tb;
   int edges_low = 0;
   int edges_high = 1000;
 
+  // Sources drive their ports a tenth of a clk period after the edge, as a register's
+  // clock-to-output would. The simulator runs a nonblocking assignment in a task as a
+  // blocking one, so a drive at the edge itself races the design's registers, and the
+  // race resolves differently from one netlist to the next.
+  task automatic source_delay();
+    #(clk_period_ns / 10.0);
+  endtask
+
   task automatic present_beat(int index, int pass);
     logic [271:0] word = beat_memory[index];
+    source_delay();
     s_axis_tdata <= word[255:0];
     s_axis_tuser <= word[257:256];
     s_axis_tlast <= word[258];
@@ -271,6 +280,7 @@ module loden_spmv_tb;
   endtask
 
   task automatic source_idle();
+    source_delay();
     s_axis_tvalid <= 1'b0;
     s_axis_tdata <= random_wide();
     s_axis_tuser <= 2'(next_random());
@@ -796,6 +806,7 @@ module loden_spmv_tb;
   // a write of CTRL in the first cycle after release, read back
   task automatic register_reset(bit write_first = 1'b0, logic [31:0] value = 32'h1);
     @(posedge hclk);
+    source_delay();
     hresetn <= 1'b0;
     hclk_wait(3);
     if (write_first) ahb_push(1'b1, CTRL, value);
