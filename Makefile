@@ -4,6 +4,7 @@ SHELL := /bin/bash
 PYTHON ?= python3
 JOBS ?= 8
 CONFIG = signoff/loden_spmv.toml
+ECO_CONFIG = signoff/loden_spmv_eco.toml
 SIGNOFF_DIR = build/signoff
 
 .PHONY: help ci model cases cases-check bench function early check-floorplan signoff clean
@@ -15,13 +16,15 @@ help:
 	@echo "make bench           signoff lock, design and bench checks"
 	@echo "make flow-place      synthesis through detailed placement (build/flow)"
 	@echo "make early           signoff --early on the globally placed database"
-	@echo "make flow-final      the routed design, GDS, netlist, SDC and LEF (build/flow)"
+	@echo "make flow-final      the closed design: routed database, GDS, netlist, SDC, SPEF and LEF (build/flow)"
+	@echo "make eco-views       leakage recovery ECO on the closed design, its GDS and views, Liberty at SS and FF (build/eco)"
 	@echo "make signoff         everything from a clean checkout, then signoff and the project's own checks"
 	@echo "make reset-x         four-state reset simulation in Icarus"
 	@echo "make scan-shift      scan shift simulation through every chain of the stitched database"
 
 include flow/flow.mk
 include flow/backend.mk
+include flow/eco.mk
 include tests/sim/sim.mk
 
 model:
@@ -66,14 +69,16 @@ OWN_CHECK = if $(2); then echo "own check $(1): pass"; \
 	elif grep -q '^$(1) ' signoff/pending; then echo "own check $(1): open, listed in signoff/pending"; \
 	else echo "own check $(1): FAIL"; echo $(1) >> $(FAILED); fi
 
-signoff: flow-final
+signoff: flow-final eco-views
 	@mkdir -p $(SIGNOFF_DIR) && rm -f $(FAILED)
 	signoff run $(CONFIG) -j $(JOBS) $(SIGNOFF_ARGS) --out $(SIGNOFF_DIR)/loden_spmv || echo signoff >> $(FAILED)
-	@$(call OWN_CHECK,scan_shift,$(MAKE) scan-shift SCAN_ODB=$(FLOW_DIR)/6_final.odb)
+	signoff run $(ECO_CONFIG) -j $(JOBS) $(SIGNOFF_ARGS) --out $(SIGNOFF_DIR)/loden_spmv_eco || echo signoff_eco >> $(FAILED)
+	@$(call OWN_CHECK,scan_shift,$(MAKE) scan-shift SCAN_ODB=$(ECO_DIR)/6_final.odb)
 	@$(call OWN_CHECK,reset_x,$(MAKE) reset-x)
-	@$(call OWN_CHECK,floorplan,$(MAKE) flow-check PLACED=$(FLOW_DIR)/6_final.odb)
-	@$(call OWN_CHECK,clock_tree,$(MAKE) clock-tree)
-	@$(call OWN_CHECK,vt_mix,$(MAKE) vt-mix)
+	@$(call OWN_CHECK,floorplan,$(MAKE) flow-check PLACED=$(ECO_DIR)/6_final.odb)
+	@$(call OWN_CHECK,clock_tree,$(MAKE) clock-tree ROUTED=$(ECO_DIR)/6_final.odb)
+	$(MAKE) vt-mix VT_ARGS=--report-only
+	@$(call OWN_CHECK,vt_mix,$(MAKE) vt-mix ROUTED=$(ECO_DIR)/6_final.odb)
 	@if [ -s $(FAILED) ]; then echo "make signoff: failed: $$(tr '\n' ' ' < $(FAILED))"; exit 1; fi
 
 clean:

@@ -34,7 +34,7 @@ flow-final: flow-drt
 # Clock tree and Vt measurements on the routed database
 ROUTED ?= $(FLOW_DIR)/6_final.odb
 clock-tree:
-	$(PYTHON) tests/flow/clock_tree.py --odb $(ROUTED) --spef $(FLOW_DIR)/6_final.spef --scratch $(FLOW_DIR)/clock_tree
+	$(PYTHON) tests/flow/clock_tree.py --odb $(ROUTED) --spef $(ROUTED:.odb=.spef) --scratch $(dir $(ROUTED))clock_tree
 
 vt-mix:
-	openroad -python -exit tests/flow/vt_mix.py --odb $(ROUTED)
+	openroad -python -exit tests/flow/vt_mix.py --odb $(ROUTED) $(VT_ARGS)
