@@ -62,3 +62,12 @@ Power
 
 The block has one supply pair, VDD and VSS. Its static drop was computed with each SRAM at its Liberty power
 plus 1.0 mW, against a limit of 2.5% per rail. The chip's own drop to the block's M9 pins comes on top of it.
+
+Hand-off views
+--------------
+
+Every view comes from the recovered database in ``build/eco`` (``make eco-views``): GDS, LEF abstract, netlist,
+SPEF, SDC and Liberty models ``loden_spmv_SS.lib`` and ``loden_spmv_FF.lib``. Each Liberty model is written in a
+session with its own corner only, and with the port driver and load of the budgets taken off, because the
+chip's timing supplies its own. The SRAM model has a typical view only, so its timing in every corner is an
+estimate, derated by 10% in the block's constraints.

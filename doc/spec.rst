@@ -330,8 +330,20 @@ clock pins on the register tree. Registers on port paths stay within 30 ps of th
 
 Synthesis maps with LVT first and SLVT only where a stage needs it. The RVT floor comes mainly from flops, hold
 buffers, the hclk domain, the FIFOs, the value delay and the rounding stages, whose paths have slack, because the
-multipliers, arbiter and crossbar stay LVT or SLVT. The closed database is recovered by an ECO that swaps cells to
-higher Vt by slack and reports TT leakage before and after.
+multipliers, arbiter and crossbar stay LVT or SLVT. The closed database is recovered by an ECO
+(``flow/eco_vt.py``) that swaps LVT cells for their RVT twins by slack and reports TT leakage before and after.
+An RVT cell has the same footprint and pins as its LVT twin, so the swap changes no placement and no wire, only
+the threshold implant in the GDS. Clock-tree buffers, inverters and clock gates keep their flavour, so that the
+tree's balance and the port budgets stay as built.
+
+The ECO works in two passes on the closed database with its extracted parasitics, at SS for setup and FF for
+hold. At SS an RVT cell is about 1.25 times as slow as its LVT twin, so every cell whose worst path has at least
+250 ps of slack is swapped at once, since such a path keeps its margin even with every cell on it swapped. The
+second pass takes the remaining cells one at a time, most slack first, and keeps a swap only if every path
+through the cell still has 12 ps of setup slack and 5 ps of hold slack. It stops at 40% RVT, which leaves room
+above the floor. On the route-2 database the first pass alone moved 30,822 cells, which gave 51.7% RVT, so the
+second pass had nothing to do (run eco-1). Most of the TT leakage is the SRAMs' own (1.03 mW of the 1.11 mW in route-2), which no swap
+changes, so the recovery is judged on the standard cells.
 
 Scan
 ----
@@ -347,3 +359,15 @@ The reference model (``model/spmv_model.py``) computes bit-exact results for any
 malformed cases. The self-checking testbench (``tb/loden_spmv_tb.sv``) is written from the interface document,
 compares every result beat with the model's vectors in ``tests/cases/`` (made by ``tests/gen_cases.py``), and
 measures both throughput figures.
+
+Every source in the testbench drives its ports a tenth of a clk period after the clock edge, as a register's
+clock-to-output would. A drive at the edge itself races the design's registers in a simulator without delays, and
+the race can resolve one way in the RTL and the other in a netlist.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 8e52131, the last commit that changed ``rtl/``. Every later run was built from that
+RTL. From here on an RTL change needs a reason from a report, a review or a failing test, and the commit that
+makes it gives that reason. Leakage recovery leaves the RTL and the closed database's scripts as they are and
+works as an ECO on the closed database.

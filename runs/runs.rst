@@ -4,6 +4,8 @@ Runs
 One row per run that decided something. Setup is at SS and hold at FF, in ps, from the stage's own report
 (ideal clocks before the clock tree). Cells are placed standard cells without taps, area is the standard-cell
 area in um2. A dash means the stage did not produce the figure.
+``runs/signoff.csv`` holds the recorded sign-off figures of each configuration, as ``signoff run --record``
+writes them.
 
 .. list-table::
    :header-rows: 1
@@ -54,6 +56,26 @@ area in um2. A dash means the stage did not produce the figure.
      - +13.1
      - 0
      - +1.5
+     - 0
+     - 0
+     - 9,353
+     - 71,186
+   * - route-2 (:doc:`route-2`)
+     - 437e6d5
+     - final, whole sign-off, SIGNOFF PASS
+     - +13.1
+     - 0
+     - +1.5
+     - 0
+     - 0
+     - 9,353
+     - 71,186
+   * - eco-1 (:doc:`eco-1`)
+     - db888f0
+     - leakage recovery ECO, whole sign-off, SIGNOFF PASS
+     - +12.7
+     - 0
+     - +2.5
      - 0
      - 0
      - 9,353

@@ -7,9 +7,9 @@ closed at 1.2 GHz, with eight 256x32 SRAMs holding the 4,096-entry x segment, a 
 oldest-first bank arbiter, three multiply lanes and a 93-bit carry-save accumulator for each half of the block
 row. Software controls it over AHB-Lite.
 
-![routed design, flops coloured by unit: stream input red, gather purple, lanes blue, reduction and rounding green, output brown, registers yellow](runs/route-1.png)
+![routed design, flops coloured by unit: stream input red, gather purple, lanes blue, reduction and rounding green, output brown, registers yellow](runs/route-2.png)
 
-The picture is the routed design of run route-1, with the west edge on the left. The matrix stream enters at the
+The picture is the routed design of run route-2, with the west edge on the left. The matrix stream enters at the
 west. The eight SRAMs of the x store stand in two rows in the middle, and the lanes, reduction and output stage
 run to the east.
 
@@ -17,22 +17,29 @@ run to the east.
 
 | target | specification | measured | run, commit |
 | --- | --- | --- | --- |
-| clk setup at SS, func | 833 ps, WNS >= 0 | +13.1 ps, extracted | route-1, 1eaa42b |
-| hold at FF | WNS >= 0 | +1.5 ps (func and shift) | route-1, 1eaa42b |
-| scan shift at 200 MHz | met | setup +668 ps at SS; 16 chains flushed in simulation | route-1, 1eaa42b |
-| banded throughput (3 lanes) | 2.4 blocks per cycle | 2.9994 | bench, 1eaa42b |
-| random-column throughput (3 lanes) | 1.875 blocks per cycle | 2.708 | bench, 1eaa42b |
-| outline | 3:2, 54% starting utilization | 179.28 x 118.80 um core (1.509), 53.9% at the floorplan | route-1, 1eaa42b |
-| size | about 50,000 placed cells | 71,186 placed cells at LANES = 3 | route-1, 1eaa42b |
-| routing | M2 to M7 signals, M8 and M9 power | 0 router and 0 DRC markers, LVS clean | route-1, 1eaa42b |
-| clock | port registers within 30 ps of the mean | 21.5 ps; skew 53 ps; clock-pin slew 41 ps at TT | route-1, 1eaa42b |
-| IR drop | 2.5% per rail | not measured: the power workload fails on the final netlist | route-1 |
-| Vt mix after recovery | >= 30% RVT, <= 32% SLVT | 8.4% RVT, 0.6% SLVT before recovery | route-1 |
+| clk setup at SS, func | 833 ps, WNS >= 0 | +13.1 ps, extracted | route-2, 437e6d5 |
+| hold at FF | WNS >= 0 | +1.5 ps (func and shift) | route-2, 437e6d5 |
+| scan shift at 200 MHz | met | setup +668 ps at SS; 16 chains flushed in simulation | route-2, 437e6d5 |
+| banded throughput (3 lanes) | 2.4 blocks per cycle | 2.9994 | route-2, 437e6d5 |
+| random-column throughput (3 lanes) | 1.875 blocks per cycle | 2.708 | route-2, 437e6d5 |
+| outline | 3:2, 54% starting utilization | 179.28 x 118.80 um core (1.509), 53.9% at the floorplan | route-2, 437e6d5 |
+| size | about 50,000 placed cells | 71,186 placed cells at LANES = 3 | route-2, 437e6d5 |
+| routing | M2 to M7 signals, M8 and M9 power | 0 router and 0 DRC markers, LVS clean | route-2, 437e6d5 |
+| clock | port registers within 30 ps of the mean | 21.5 ps; skew 53 ps; clock-pin slew 41 ps at TT | route-2, 437e6d5 |
+| power | reported | 78.8 mW at TT on the banded workload, 1.11 mW of it leakage | route-2, 437e6d5 |
+| IR drop | 2.5% per rail | 1.19%, supplies ideal at the M9 pins | route-2, 437e6d5 |
+| Vt mix after recovery | >= 30% RVT, <= 32% SLVT | 51.7% RVT, 0.6% SLVT (8.4% RVT before) | eco-1, db888f0 |
+| leakage recovery | TT leakage before and after | standard cells 0.0756 to 0.0497 mW; SRAMs 1.031 mW | eco-1, db888f0 |
+| after recovery | no setup or hold violation | setup +12.7 ps at SS, hold +2.5 ps at FF | eco-1, db888f0 |
 
-The design is not signed off. The first whole run of `signoff` (route-1) passed every check except four: gate
-simulation on the final netlist, power, IR drop and the run record. The cause of the gate-simulation failure is
-not found yet, and the other three follow from it. The recovery ECO is not written yet. Every open item stands in
-`signoff/pending` with its figure and reason. The run records are in `runs/`.
+The closed design passes the whole `signoff` run (route-2), and so does the recovered design with its
+`[frozen]` table (eco-1): SIGNOFF PASS for both, and the project's own checks pass on the recovered database.
+Nothing stands in `signoff/pending`. Those runs were made stage by stage from one build. A single `make signoff`
+that runs them all from the same build was started afterwards and is not yet recorded, so the design is not yet
+declared signed off. The run records are in `runs/`.
+
+RTL freeze is declared at commit 8e52131, the last commit that changed `rtl/`. Later RTL changes need a reason
+from a report, a review or a failing test.
 
 ## Layout of the repository
 
@@ -43,7 +50,7 @@ not found yet, and the other three follow from it. The recovery ECO is not writt
 | `model/` | bit-exact reference model and cycle model |
 | `tests/` | vector generator, generated vectors in `tests/cases/`, flow checks |
 | `constraints/` | SDC by mode (`func`, `shift`), in ps and fF |
-| `flow/` | synthesis, floorplan, pins, macros, power grid, placement, scan, clock tree, routing and final stages |
+| `flow/` | synthesis, floorplan, pins, macros, power grid, placement, scan, clock tree, routing and final stages, the leakage recovery ECO and the Liberty views |
 | `signoff/` | sign-off configuration, locked limits and the pending list |
 | `doc/` | specification, interface, integration notes and design review (reStructuredText) |
 | `runs/` | run table and the record of each run that decided something |
@@ -65,7 +72,11 @@ calls it.
 
     make signoff
 
-This builds the design to GDS (stages are skipped when their inputs' content is unchanged) and runs
-`signoff run signoff/loden_spmv.toml` whole. It then runs the project's own checks: the scan shift simulation on
-the routed database, the four-state reset simulation, the floorplan check, the clock-tree measurement and the Vt
-count.
+This builds the closed design to GDS in `build/flow` (stages are skipped when their inputs' content is
+unchanged), then the leakage recovery ECO on it in `build/eco` with its GDS, netlist, SPEF, LEF and Liberty views
+at SS and FF. It runs `signoff run` whole on both, `signoff/loden_spmv.toml` for the closed design and
+`signoff/loden_spmv_eco.toml` for the recovered one, whose `[frozen]` table holds the netlist's connections, the
+placement, the clock tree and every wire to the closed design. It then runs the project's own checks on the
+recovered database: the scan shift simulation, the four-state reset simulation, the floorplan check, the
+clock-tree measurement and the Vt count. `make signoff SIGNOFF_ARGS=--record` also writes the figures to
+`runs/signoff.csv`.
