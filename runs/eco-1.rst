@@ -64,8 +64,18 @@ moved or removed, and no net rerouted.
 
 The project's own checks passed on the recovered database: the scan shift simulation (16 chains, 0
 mismatches), the floorplan check, the clock-tree measurement and the Vt count (51.7% RVT and 0.6% SLVT, 47.9%
-and 0.7% of the cell area). These were run one by one on that database, and the whole ``make signoff`` with the
-ECO in it was started after this record.
+and 0.7% of the cell area). These were first run one by one on that database. A whole ``make signoff`` at commit
+589a076, with the ECO in it, then took 32 minutes on the same build and ended with every check passing::
+
+    SIGNOFF PASS loden_spmv: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS loden_spmv_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    own check scan_shift: pass
+    own check reset_x: pass
+    own check floorplan: pass
+    own check clock_tree: pass
+    own check vt_mix: pass
+
+Its stages were all up to date by content, so no stage was rebuilt in that run.
 
 The clock-tree measurement finds no clock arrival at 3,629 clk sinks in shift mode, the registers behind clock
 gates. OpenSTA passes no edge through an ICG whose SE is held at 1, so our script leaves them out of insertion

@@ -32,11 +32,10 @@ run to the east.
 | leakage recovery | TT leakage before and after | standard cells 0.0756 to 0.0497 mW; SRAMs 1.031 mW | eco-1, db888f0 |
 | after recovery | no setup or hold violation | setup +12.7 ps at SS, hold +2.5 ps at FF | eco-1, db888f0 |
 
-The closed design passes the whole `signoff` run (route-2), and so does the recovered design with its
-`[frozen]` table (eco-1): SIGNOFF PASS for both, and the project's own checks pass on the recovered database.
-Nothing stands in `signoff/pending`. Those runs were made stage by stage from one build. A single `make signoff`
-that runs them all from the same build was started afterwards and is not yet recorded, so the design is not yet
-declared signed off. The run records are in `runs/`.
+The design is signed off. One `make signoff` at commit 589a076, on the build that route-2 and eco-1 made, gave
+SIGNOFF PASS for the closed design (29 checks) and for the recovered design with its `[frozen]` table (30
+checks, the run record included), and every one of the project's own checks passed on the recovered database.
+Nothing stands in `signoff/pending`. The run records are in `runs/`.
 
 RTL freeze is declared at commit 8e52131, the last commit that changed `rtl/`. Later RTL changes need a reason
 from a report, a review or a failing test.
