@@ -7,12 +7,13 @@ read_timing_views [list $corner]
 read_db $::env(OUT_DIR)/6_final.odb
 read_spef $::env(OUT_DIR)/6_final.spef
 set ::clock_tree_built 1
-read_flow_constraints
 
-# The port driver and load of the budgets come from the integrator's side, and the
-# model's tables take slew and load as their axes, so both are taken off here. With
-# the driver left on, its delay is counted into every input arc.
-set_drive 0 [all_inputs]
+# The views take the SDC without its port driver, which is the integrator's. With
+# set_driving_cell in place, write_timing_model counts the driver's delay into every
+# input arc, and set_drive afterwards does not take it out.
+rename set_driving_cell {}
+proc set_driving_cell {args} {}
+read_flow_constraints
 set_load 0 [all_outputs]
 
 write_timing_model -library_name loden_spmv_$corner \
