@@ -80,3 +80,13 @@ writes them.
      - 0
      - 9,353
      - 71,186
+   * - clean-1 (:doc:`clean-1`)
+     - e8d7424
+     - empty build folder to GDS, ECO, both sign-offs, SIGNOFF PASS
+     - +12.7
+     - 0
+     - +2.5
+     - 0
+     - 0
+     - 9,353
+     - 71,186

@@ -32,13 +32,39 @@ run to the east.
 | leakage recovery | TT leakage before and after | standard cells 0.0756 to 0.0497 mW; SRAMs 1.031 mW | eco-1, db888f0 |
 | after recovery | no setup or hold violation | setup +12.7 ps at SS, hold +2.5 ps at FF | eco-1, db888f0 |
 
-The design is signed off. One `make signoff` at commit 589a076, on the build that route-2 and eco-1 made, gave
-SIGNOFF PASS for the closed design (29 checks) and for the recovered design with its `[frozen]` table (30
-checks, the run record included), and every one of the project's own checks passed on the recovered database.
-Nothing stands in `signoff/pending`. The run records are in `runs/`.
+The design is signed off. One `make signoff` at commit e8d7424, run in a fresh clone with an empty build folder
+(run clean-1, 99 minutes), rebuilt the design from RTL to GDS with the recovery ECO and gave SIGNOFF PASS for
+the closed design (28 checks) and for the recovered design with its `[frozen]` table (29 checks), and every one
+of the project's own checks passed on the recovered database. The lock comparison was not applicable in that
+clone. It passed in the earlier whole run at commit 589a076. Nothing stands in `signoff/pending`. The run records
+are in `runs/`.
 
 RTL freeze is declared at commit 8e52131, the last commit that changed `rtl/`. Later RTL changes need a reason
 from a report, a review or a failing test.
+
+## Known limitations
+
+- The SRAM (fakeram7_256x32) has a typical view only. Its timing at SS and FF is derated by 10% and is an
+  estimate, and so are its leakage (1.03 mW of the 1.08 mW at TT) and its share of the power and IR figures.
+- Hold slack at FF is small, +2.5 ps after recovery, so the block leaves the chip's timing no hold margin at
+  its own registers.
+- IR drop was computed with ideal supplies at the 17 M9 pin shapes of each rail. The chip's drop to those pins
+  comes on top.
+- The Liberty views are written by `make eco-views` and are not judged by `signoff`.
+- In shift mode the clock-tree measurement finds no clock arrival at the 3,629 clk registers behind clock
+  gates, because OpenSTA passes no edge through an ICG whose SE is held at 1. Their slews are read, and their
+  insertion and skew are left out in that mode. signoff's clocks check reads all 8,978 clock pins in shift mode
+  as in func.
+- Two mutants survive, as `signoff run` reports them: the hresetn value of `drop_next` in `spmv_regs` (the
+  interface allows either outcome of a clear that hresetn cuts, so no port test tells them apart) and the
+  inversion of a clock gate's test enable, which has no effect outside scan.
+- Coverage misses the clear handshake's wait state in `spmv_regs` (CLEAR_WAIT, 5 lines and 4 branches). It is
+  entered only when a clear is written while the acknowledge of a clear that hresetn cut is still high, and at
+  the minimum hresetn length that acknowledge has fallen before the reset ends.
+- The design has 71,186 placed cells, above the planned 50,000, at three lanes, the fewest that the
+  specification accepts.
+- The ECO's per-cell pass did not run in the signed-off flow, since its bulk pass reached the target. It was run
+  once on a copy (runs/eco-1.rst).
 
 ## Layout of the repository
 
