@@ -65,6 +65,8 @@ from a report, a review or a failing test.
   specification accepts.
 - The ECO's per-cell pass did not run in the signed-off flow, since its bulk pass reached the target. It was run
   once on a copy (runs/eco-1.rst).
+- The locked limits file (`signoff/loden_spmv.limits.toml`) holds no outline, so `signoff` does not judge it.
+  The project's floorplan check holds the 3:2 outline and the utilization.
 
 ## Layout of the repository
 
