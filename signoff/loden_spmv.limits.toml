@@ -3,7 +3,8 @@
 kind = "block"
 kit = "asap7"
 
-# planned size is about 50,000 placed cells; this is a ceiling at twice that
+# planned at about 50,000 placed cells and set here at twice that; at three lanes the
+# first synthesis gave 69,880
 cells = 100000
 
 [limits]
@@ -88,3 +89,9 @@ min = 1.0
 figure = "random_throughput_ratio"
 value = "bench_random_blocks_per_cycle / (2.5 * min(bench_lanes, 4) / 4)"
 min = 1.0
+
+# outline at 54% starting utilization, fixed at RTL freeze: a 3:2 core of
+# 179.28 x 118.80 um inside a 22,605 um2 die, with room for rounding to tracks
+[[goal]]
+figure = "die_area_um2"
+max = 22830
