@@ -60,7 +60,6 @@ ci:
 	$(MAKE) function
 	$(MAKE) early
 	$(MAKE) check-floorplan
-	@echo "ci: 6 passed, 0 failed"
 
 # The whole sign-off: signoff itself, then the checks it leaves to the project. Every check
 # runs; an own check that fails counts only if its key does not stand in signoff/pending.

@@ -8,6 +8,11 @@ set_clock_uncertainty -setup 25 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 set_clock_uncertainty -setup 50 [get_clocks hclk]
 set_clock_uncertainty -hold 8 [get_clocks hclk]
+
+# Clock-path transition
+# A tenth of the clk period, rounded down, held at every pin of both trees at SS. The
+# specification derives it from the register clock-to-output and the tree's leaf design.
+set_max_transition -clock_path 80 [all_clocks]
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
     set_propagated_clock [all_clocks]
 }

@@ -244,6 +244,15 @@ idle on the hclk side.
 with no synchronizer, and a transfer in the first cycle after it is taken. Its minimum length of 4 hclk cycles
 lets the clk side see the clear and snapshot requests fall before the hclk side samples them again.
 
+The register block's clear handshake has a wait state (CLEAR_WAIT) for a CLEAR written in the idle state while the
+acknowledge of an earlier clear is still high. Taken as a new request at once, such a CLEAR could take the old
+acknowledge for its own and finish before the clk side has cleared. The idle state meets a high acknowledge only
+after an ``hresetn`` that cut a clear. The request register is reset at the first edge of ``hresetn``, and the clk
+side drops the acknowledge at most three clk cycles (2.5 ns) later. The hclk side's synchronizer is held in reset
+and samples the acknowledge again 4 hclk cycles (6.7 ns) after that edge, so it always finds it low. No access
+sequence that keeps to the interface reaches CLEAR_WAIT, and coverage reports it as a miss. The margin holds while
+three clk periods are shorter than four hclk periods, that is with clk above 450 MHz at the specified hclk.
+
 .. list-table::
    :header-rows: 1
    :widths: 30 25 45
@@ -325,8 +334,19 @@ There is one supply pair, VDD and VSS. M1 and M2 carry the rails, M5 and M6 the 
 and M8 and M9 power-only straps with the block's supply pins on M9. The SRAMs join the grid through their M4 pins
 by a macro grid. The drop is computed with each SRAM at its Liberty power plus 1.0 mW.
 
-The clk tree starts at the north pin, is built to the clock slew limit at the slow corner, and takes the SRAM
-clock pins on the register tree. Registers on port paths stay within 30 ps of the mean clock arrival.
+The clk tree starts at the north pin and takes the SRAM clock pins on the register tree. Registers on port paths
+stay within 30 ps of the mean clock arrival.
+
+Every pin of both trees (buffers, clock gates, SRAM and register clock pins) is held to 80 ps of transition at
+SS, in every mode, by ``set_max_transition -clock_path`` in both SDCs. A BUFx12 leaf buffer with up to 16
+registers inside 40 um gives about 40 ps at the register clock pins at SS. The trunk and branches drive longer
+wires and are allowed twice that, which is also about a tenth of the clk period. Between 40 and 80 ps of clock
+transition an SDFHx1's clock-to-output at SS grows from 62 to 68 ps (the kit's table at a light load), so a
+branch at the limit adds at most about 6 ps of spread to the registers below it, which the hold margin covers.
+The tree stage moves every tree buffer to the centre of its loads, beside an SRAM where
+the centre falls on one, and makes any tree buffer whose loads still see more than 70 ps a BUFx16f, which leaves
+10 ps for routing. The clock-tree script measures every tree pin on the final layout at SS, TT and FF in both
+modes, and ``make signoff`` fails where one is over.
 
 Synthesis maps with LVT first and SLVT only where a stage needs it. The RVT floor comes mainly from flops, hold
 buffers, the hclk domain, the FIFOs, the value delay and the rounding stages, whose paths have slack, because the
@@ -348,8 +368,11 @@ changes, so the recovery is judged on the standard cells.
 Scan
 ----
 
-Sixteen chains are stitched by location on the placed database, fifteen on clk and one on hclk, since a chain
-does not mix clocks. No chain ends on a synchronizer's first stage. The shift mode runs both clocks at 200 MHz with
+Sixteen chains are stitched after the clock tree is built, fifteen on clk and one on hclk, since a chain does not
+mix clocks. The flops of each clock are taken in depth-first order of its tree, each leaf's own flops first in a
+short tour and then its branches, nearest first, and cut into chains whose lengths differ by one at most. Two
+consecutive flops of a chain then hang on one leaf buffer or on neighbouring leaves, so a shift path sees little
+skew and needs few hold buffers. No chain ends on a synchronizer's first stage. The shift mode runs both clocks at 200 MHz with
 ``scan_en`` held at 1.
 
 Verification

@@ -1,17 +1,24 @@
-# loden_spmv back end, from scan stitching to the hand-off views
+# loden_spmv back end, from the clock tree to the hand-off views
 # Included after flow/flow.mk, or run as 'make -f flow/flow.mk -f flow/backend.mk flow-final'.
 
-.PHONY: flow-stitch flow-cts flow-grt flow-drt flow-final clock-tree vt-mix
+.PHONY: flow-tree flow-stitch flow-cts flow-grt flow-drt flow-final clock-tree vt-mix
 
-flow-stitch: flow-place
-	$(STAMP) stitch --inputs flow/stitch.py $(OPENROAD_VIEWS) --vars FLOW_HOME --tools openroad --after place \
+flow-tree: flow-place
+	$(STAMP) tree --inputs flow/tree.tcl $(OPENROAD_VIEWS) $(CONSTRAINTS) \
+	    --vars SDC NUM_CORES FLOW_HOME --tools openroad --after place \
+	    --outputs $(FLOW_DIR)/tree.odb -- openroad -exit flow/tree.tcl
+
+flow-stitch: flow-tree
+	$(STAMP) stitch --inputs flow/stitch.py $(OPENROAD_VIEWS) --vars FLOW_HOME --tools openroad --after tree \
 	    --outputs $(FLOW_DIR)/stitch.odb $(FLOW_DIR)/scan_chains.json -- \
 	    openroad -python -exit flow/stitch.py
 
 flow-cts: flow-stitch
-	$(STAMP) cts --inputs flow/cts.tcl $(OPENROAD_VIEWS) $(CONSTRAINTS) \
+	$(STAMP) cts --inputs flow/cts.tcl tests/flow/hold_buffers.py $(OPENROAD_VIEWS) $(CONSTRAINTS) \
 	    --vars SDC NUM_CORES FLOW_HOME --tools openroad --after stitch \
-	    --outputs $(FLOW_DIR)/cts.odb -- openroad -exit flow/cts.tcl
+	    --outputs $(FLOW_DIR)/cts.odb $(FLOW_DIR)/reports/cts_hold_buffers.rpt -- \
+	    sh -c 'openroad -exit flow/cts.tcl && openroad -python -exit tests/flow/hold_buffers.py \
+	    --odb $(FLOW_DIR)/cts.odb > $(FLOW_DIR)/reports/cts_hold_buffers.rpt'
 
 flow-grt: flow-cts
 	$(STAMP) grt --inputs flow/grt.tcl $(OPENROAD_VIEWS) $(CONSTRAINTS) \
@@ -24,12 +31,13 @@ flow-drt: flow-grt
 	    --outputs $(FLOW_DIR)/6_final.odb -- openroad -exit flow/drt.tcl
 
 flow-final: flow-drt
-	$(STAMP) final --inputs flow/final.tcl flow/gds.py flow/picture.py $(OPENROAD_VIEWS) $(CONSTRAINTS) \
+	$(STAMP) final --inputs flow/final.tcl flow/gds.py flow/units.py flow/picture.py $(OPENROAD_VIEWS) $(CONSTRAINTS) \
 	    --vars SDC NUM_CORES FLOW_HOME --tools openroad --after drt \
 	    --outputs $(FLOW_DIR)/6_final.gds $(FLOW_DIR)/6_final.v $(FLOW_DIR)/6_final.sdc $(FLOW_DIR)/6_final.spef \
 	    $(FLOW_DIR)/loden_spmv.lef $(FLOW_DIR)/layout.png -- \
 	    sh -c 'openroad -exit flow/final.tcl && klayout -zz -r flow/gds.py && \
-	    klayout -zz -r flow/picture.py -rd layout=$(FLOW_DIR)/6_final.def -rd out=$(FLOW_DIR)/layout.png'
+	    openroad -python -exit flow/units.py --odb $(FLOW_DIR)/6_final.odb --out $(FLOW_DIR)/units.json && \
+	    klayout -zz -r flow/picture.py -rd layout=$(FLOW_DIR)/6_final.def -rd units=$(FLOW_DIR)/units.json -rd out=$(FLOW_DIR)/layout.png'
 
 # Clock tree and Vt measurements on the routed database
 ROUTED ?= $(FLOW_DIR)/6_final.odb

@@ -16,12 +16,13 @@ flow-eco: flow-final
 	    --out $(ECO_DIR)/6_final.odb --report $(ECO_DIR)/eco_vt.rpt
 
 eco-final: flow-eco
-	$(ECO_STAMP) final --inputs flow/final.tcl flow/gds.py flow/picture.py $(OPENROAD_VIEWS) $(CONSTRAINTS) \
+	$(ECO_STAMP) final --inputs flow/final.tcl flow/gds.py flow/units.py flow/picture.py $(OPENROAD_VIEWS) $(CONSTRAINTS) \
 	    --vars SDC NUM_CORES FLOW_HOME --tools openroad --after eco \
 	    --outputs $(ECO_DIR)/6_final.gds $(ECO_DIR)/6_final.v $(ECO_DIR)/6_final.sdc $(ECO_DIR)/6_final.spef \
 	    $(ECO_DIR)/loden_spmv.lef $(ECO_DIR)/layout.png -- \
 	    env OUT_DIR=$(ECO_DIR) FLOW_DIR=$(ECO_DIR) sh -c 'openroad -exit flow/final.tcl && klayout -zz -r flow/gds.py && \
-	    klayout -zz -r flow/picture.py -rd layout=$(ECO_DIR)/6_final.def -rd out=$(ECO_DIR)/layout.png'
+	    openroad -python -exit flow/units.py --odb $(ECO_DIR)/6_final.odb --out $(ECO_DIR)/units.json && \
+	    klayout -zz -r flow/picture.py -rd layout=$(ECO_DIR)/6_final.def -rd units=$(ECO_DIR)/units.json -rd out=$(ECO_DIR)/layout.png'
 
 eco-views: eco-final
 	$(ECO_STAMP) views --inputs flow/views.tcl $(OPENROAD_VIEWS) $(CONSTRAINTS) \

@@ -62,7 +62,31 @@ foreach inst [$block getInsts] {
     }
 }
 
+# Unloaded inputs
+# The placer's timer gives a net that drives no pin the slack of its port's input delay
+# alone (-833.5 ps on scan_in[15]), and then weights the real paths by that worst slack.
+# The unread AHB inputs and the scan inputs, which are stitched after placement, lose
+# their input delays in this session only.
+set floating {}
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] eq "INPUT" && ($net eq "NULL" || [llength [$net getITerms]] == 0)} {
+        lappend floating [$bterm getName]
+    }
+}
+foreach clock {clk hclk} {
+    unset_input_delay -clock [get_clocks $clock] [get_ports $floating]
+}
+puts "gplace: input delays removed from [llength $floating] unloaded inputs"
+
 # Placement
 global_placement -timing_driven -density $::env(PLACE_DENSITY)
+
+# Placer and STA agreement
+# The placer's last worst slack (GPL-0106) is printed above. STA's, on the same
+# estimated parasitics, follows for comparison.
+estimate_parasitics -placement
+report_worst_slack -max -digits 1
+report_checks -path_delay max -group_path_count 1 -format end -digits 1
 
 write_db $::env(OUT_DIR)/gplace.odb

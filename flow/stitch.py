@@ -1,4 +1,4 @@
-"""Scan stitching: sixteen chains by location, fifteen on clk and chain 15 on hclk."""
+"""Scan stitching after the clock tree: sixteen chains in tree order, fifteen on clk and chain 15 on hclk."""
 
 import json
 import os
@@ -15,44 +15,71 @@ SCAN_FLOP = re.compile(r"SDFHx\d_ASAP7_75t_")
 SYNC_FIRST_STAGE = re.compile(r"stage\\?\[0\\?\]\.stage_q|u_reset\.stage_q\\?\[0\\?\]")
 CLOCK_PASS_PINS = {"ICG": ("CLK", "GCLK"), "BUF": ("A", "Y"), "INV": ("A", "Y")}
 
-# Serpentine bands of four rows inside each chain's stripe
-BAND_HEIGHT = 4 * 0.27
-
 PORT_BUFFER = "BUFx2_ASAP7_75t_R"
 
 tech = Tech()
 design = Design(tech)
 tcl = design.evalTclString
 tcl("source flow/setup.tcl")
-design.readDb(os.path.join(OUT_DIR, "place.odb"))
+design.readDb(os.path.join(OUT_DIR, "tree.odb"))
 db = design.getDb()
 block = design.getBlock()
 dbu = block.getDbUnitsPerMicron()
 
 
-def clock_root(flop):
-    """The port that clocks a flop, through buffers, inverters and clock gates."""
-    net = flop.findITerm("CLK").getNet()
-    for _ in range(64):
-        if net is None:
-            break
-        ports = [bterm.getName() for bterm in net.getBTerms()]
-        if ports:
-            return ports[0]
-        drivers = [iterm for iterm in net.getITerms() if iterm.isOutputSignal()]
-        if len(drivers) != 1:
-            break
-        driver = drivers[0].getInst()
-        kind = next((prefix for prefix in CLOCK_PASS_PINS if driver.getMaster().getName().startswith(prefix)), None)
-        if kind is None:
-            break
-        net = driver.findITerm(CLOCK_PASS_PINS[kind][0]).getNet()
-    raise RuntimeError(f"no clock port found behind {flop.getName()}")
+def clock_pass(inst):
+    """The input and output pins of a cell that the clock passes through, or None."""
+    name = inst.getMaster().getName()
+    return next((pins for prefix, pins in CLOCK_PASS_PINS.items() if name.startswith(prefix)), None)
 
 
 def centre(inst):
     box = inst.getBBox()
     return (box.xMin() + box.xMax()) / 2 / dbu, (box.yMin() + box.yMax()) / 2 / dbu
+
+
+def distance(first, second):
+    return abs(first[0] - second[0]) + abs(first[1] - second[1])
+
+
+def nearest_first(items, position, place):
+    """Items in a greedy tour from a position, each next to the one before."""
+    ordered = []
+    pending = list(items)
+    while pending:
+        following = min(pending, key=lambda item: distance(place(item), position))
+        pending.remove(following)
+        ordered.append(following)
+        position = place(following)
+    return ordered
+
+
+def tree_order(net, position):
+    """Scan flops below a clock net in depth-first order of the tree.
+
+    A leaf's own flops come first, in a short tour, and then its child branches, the
+    nearest first, so that consecutive flops share a leaf buffer or hang on sibling leaves."""
+    sinks, branches = [], []
+    for iterm in net.getITerms():
+        if not iterm.isInputSignal():
+            continue
+        inst = iterm.getInst()
+        pins = clock_pass(inst)
+        if pins and iterm.getMTerm().getName() == pins[0]:
+            output = inst.findITerm(pins[1]).getNet()
+            if output is not None:
+                branches.append((inst, output))
+        elif SCAN_FLOP.match(inst.getMaster().getName()) and iterm.getMTerm().getName() == "CLK":
+            sinks.append(inst)
+    order = nearest_first(sinks, position, centre)
+    if order:
+        position = centre(order[-1])
+    for inst, output in nearest_first(branches, position, lambda branch: centre(branch[0])):
+        below = tree_order(output, position)
+        if below:
+            position = centre(below[-1])
+        order += below
+    return order
 
 
 def split_even(items, parts):
@@ -67,24 +94,6 @@ def split_even(items, parts):
     return slices
 
 
-def serpentine(flops, descending):
-    """Order by bands of rows, alternating direction in x, from north to south or back."""
-    def key(flop):
-        x, y = centre(flop)
-        band = int(y // BAND_HEIGHT)
-        band_rank = -band if descending else band
-        return band_rank, x if band % 2 == 0 else -x
-    return sorted(flops, key=key)
-
-
-def order_stripe(flops):
-    """A chain that runs south along the west half of its stripe and back north along the east half,
-    so that both ends lie near the north edge, where the scan pins are."""
-    by_x = sorted(flops, key=lambda flop: centre(flop)[0])
-    half = len(by_x) // 2
-    return serpentine(by_x[:half], True) + serpentine(by_x[half:], False)
-
-
 def keep_sync_off_end(chain):
     """Move a synchronizer's first stage off the chain's end, where scan_out would load it."""
     for position in range(len(chain) - 1, -1, -1):
@@ -94,21 +103,21 @@ def keep_sync_off_end(chain):
     raise RuntimeError("a chain holds only synchronizer first stages")
 
 
-# Flops by clock
-flops = {"clk": [], "hclk": []}
-for inst in block.getInsts():
-    if SCAN_FLOP.match(inst.getMaster().getName()):
-        root = clock_root(inst)
-        if root not in flops:
-            raise RuntimeError(f"{inst.getName()} is clocked by {root}")
-        flops[root].append(inst)
+# Flops in tree order, by clock
+# Every scan flop must be found below exactly one clock port.
+flops = {}
+for clock in ("clk", "hclk"):
+    root = block.findBTerm(clock).getNet()
+    flops[clock] = tree_order(root, centre(block.findBTerm(clock)))
+found = flops["clk"] + flops["hclk"]
+scan_flops = [inst for inst in block.getInsts() if SCAN_FLOP.match(inst.getMaster().getName())]
+if len(found) != len(scan_flops) or len(set(found)) != len(found):
+    raise RuntimeError(f"{len(scan_flops)} scan flops, {len(set(found))} found below the clock ports")
 print(f"scan flops: {len(flops['clk'])} on clk, {len(flops['hclk'])} on hclk")
 
 # Chains
-# clk flops are cut into vertical stripes of equal count, one chain each, west to east.
-stripes = split_even(sorted(flops["clk"], key=lambda flop: centre(flop)[0]), CLK_CHAINS)
-chains = [(index, "clk", order_stripe(stripe)) for index, stripe in enumerate(stripes)]
-chains.append((HCLK_CHAIN, "hclk", order_stripe(flops["hclk"])))
+chains = [(index, "clk", chain) for index, chain in enumerate(split_even(flops["clk"], CLK_CHAINS))]
+chains.append((HCLK_CHAIN, "hclk", flops["hclk"]))
 
 buffer_master = db.findMaster(PORT_BUFFER)
 record = []

@@ -75,7 +75,10 @@ def clock_network(path):
                     pins.append(f"{inst.getName()}/{PASS_PINS[kind][1]}")
                     if output.getNet() is not None:
                         nets.append(output.getNet())
-                elif kind is None:
+                elif kind is None and any(out.getNet() is not None for out in inst.getITerms()
+                                          if out.isOutputSignal()):
+                    # The tree builder's dummy loads drive nothing. Their slew counts, but their
+                    # arrival is no register's, so they stay out of insertion and skew.
                     sinks.append(name)
         trees[port] = {"pins": pins, "sinks": sinks}
     return trees
@@ -92,6 +95,8 @@ def sdc_slew_limit(sdc, seen=None):
         for line in handle:
             line = line.split("#")[0]
             match = re.search(r"set_max_transition\s+(?:-clock_path\s+([\d.]+)|([\d.]+)\s+-clock_path)", line)
+            if not match and "set_max_transition" in line and "-clock_path" in line:
+                sys.exit(f"clock_tree: cannot read the clock-path limit in {sdc}: {line.strip()}")
             if match:
                 value = float(match[1] or match[2])
                 limit = value if limit is None else min(limit, value)
@@ -119,8 +124,15 @@ def measure(args, mode, corner, pin_file, scratch):
     with open(values) as handle:
         for line in handle:
             name, slew, late, early = line.rsplit(" ", 3)
-            table[name.strip("{}")] = (float(slew), float(late), float(early))
+            table[name.strip("{}")] = (number(slew), number(late), number(early))
     return table
+
+
+def number(text):
+    try:
+        return float(text)
+    except ValueError:
+        return float("nan")
 
 
 def main():
@@ -152,8 +164,11 @@ def main():
                 handle.write("{" + name + "}\n")
 
     runs = [(mode, corner) for mode in args.modes for corner in args.corners]
-    with ThreadPoolExecutor(args.jobs) as pool:
-        tables = dict(zip(runs, pool.map(lambda run: measure(args, *run, pin_file, args.scratch), runs)))
+    try:
+        with ThreadPoolExecutor(args.jobs) as pool:
+            tables = dict(zip(runs, pool.map(lambda run: measure(args, *run, pin_file, args.scratch), runs)))
+    except RuntimeError as error:
+        sys.exit(f"clock_tree: {error}")
 
     failed = False
     print(f"{'mode':6s} {'corner':6s} {'clock':5s} {'sinks':>6s} {'insertion min/mean/max':>22s} {'skew':>6s} "
@@ -171,6 +186,13 @@ def main():
             if not late:
                 sys.exit(f"clock_tree: {mode} {corner} {clock}: no sink has a clock arrival")
             skew = max(late) - min(late)
+
+            # A slew that is zero, infinite or not a number means the pin was not timed, so it fails.
+            unread = [name for name in tree["pins"] if not 0 < table[name][0] < float("inf")]
+            if unread:
+                failed = True
+                print(f"clock_tree: {mode} {corner} {clock}: no slew for {len(unread)} pins, such as {unread[0]}")
+                continue
             worst = max(tree["pins"], key=lambda name: table[name][0])
             slew = table[worst][0]
             sink_slew = max(table[name][0] for name in tree["sinks"])
