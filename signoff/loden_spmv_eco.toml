@@ -15,3 +15,27 @@ start = "build/flow/6_final.odb"
 keep = ["ports", "logic", "placement", "clock_tree", "pins", "outline"]
 layers = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "V0", "V1", "V2", "V3", "V4", "V5", "V6", "V7", "V8", "V9"]
 reason = "the ECO swaps cells for their RVT twins in place, so netlist connections, placement, the clock tree and every wire stay as closed"
+
+[[fault]]
+name = "swapped_scan_flops"
+build = "openroad -python -exit tests/faults/plant.py swap-scan-flops --odb build/eco/6_final.odb"
+command = "make scan-shift SCAN_ODB=build/eco/6_final.odb"
+says = "flops do not hold their position's bit"
+needs = ["build/eco/6_final.odb", "build/flow/scan_chains.json"]
+release = true
+
+[[fault]]
+name = "downsized_clock_buffer"
+build = "openroad -python -exit tests/faults/plant.py downsize-clock-buffer --odb build/eco/6_final.odb"
+command = "make clock-tree ROUTED=build/eco/6_final.odb"
+says = "pins over"
+needs = ["build/eco/6_final.odb", "build/eco/6_final.spef"]
+release = true
+
+[[fault]]
+name = "rvt_back_to_lvt"
+build = "openroad -python -exit tests/faults/plant.py back-to-lvt --odb build/eco/6_final.odb"
+command = "make vt-mix ROUTED=build/eco/6_final.odb"
+says = "is under 30%"
+needs = ["build/eco/6_final.odb"]
+release = true
