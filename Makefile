@@ -18,7 +18,8 @@ help:
 	@echo "make early           signoff --early on the globally placed database"
 	@echo "make flow-final      the closed design: routed database, GDS, netlist, SDC, SPEF and LEF (build/flow)"
 	@echo "make eco-views       leakage recovery ECO on the closed design, its GDS and views, Liberty at SS and FF (build/eco)"
-	@echo "make signoff         everything from a clean checkout, then signoff and the project's own checks"
+	@echo "make signoff         everything from a clean checkout, then signoff, the hand-off views and the project's own checks"
+	@echo "make handoff         the hand-off views of the recovered design, with a manifest (build/handoff)"
 	@echo "make reset-x         four-state reset simulation in Icarus"
 	@echo "make scan-shift      scan shift simulation through every chain of the stitched database"
 
@@ -26,6 +27,7 @@ include flow/flow.mk
 include flow/backend.mk
 include flow/eco.mk
 include tests/sim/sim.mk
+include flow/handoff.mk
 
 model:
 	$(PYTHON) model/test_model.py
@@ -70,6 +72,7 @@ OWN_CHECK = if $(2); then echo "own check $(1): pass"; \
 
 signoff: flow-final eco-views
 	@mkdir -p $(SIGNOFF_DIR) && rm -f $(FAILED)
+	@$(call OWN_CHECK,handoff,$(MAKE) handoff)
 	signoff run $(CONFIG) -j $(JOBS) $(SIGNOFF_ARGS) --out $(SIGNOFF_DIR)/loden_spmv || echo signoff >> $(FAILED)
 	signoff run $(ECO_CONFIG) -j $(JOBS) $(SIGNOFF_ARGS) --out $(SIGNOFF_DIR)/loden_spmv_eco || echo signoff_eco >> $(FAILED)
 	@$(call OWN_CHECK,scan_shift,$(MAKE) scan-shift SCAN_ODB=$(ECO_DIR)/6_final.odb)
@@ -78,6 +81,8 @@ signoff: flow-final eco-views
 	@$(call OWN_CHECK,clock_tree,$(MAKE) clock-tree ROUTED=$(ECO_DIR)/6_final.odb)
 	$(MAKE) vt-mix VT_ARGS=--report-only
 	@$(call OWN_CHECK,vt_mix,$(MAKE) vt-mix ROUTED=$(ECO_DIR)/6_final.odb)
+	@$(call OWN_CHECK,liberty,$(MAKE) check-liberty)
+	@$(call OWN_CHECK,lef,$(MAKE) check-lef)
 	@if [ -s $(FAILED) ]; then echo "make signoff: failed: $$(tr '\n' ' ' < $(FAILED))"; exit 1; fi
 
 clean:

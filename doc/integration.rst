@@ -1,73 +1,577 @@
 loden-spmv integration notes
 ============================
 
-loden-spmv is delivered as one flat ASAP7 hard macro with its GDS, LEF, Liberty views at SS and FF, the
-signed-off netlist, SPEF and SDC. These notes cover what the chip integration needs beyond the interface
-document (doc/interface.rst).
+loden-spmv is one flat ASAP7 hard macro, and the chip places 64 of them, one for each HBM3E pseudo-channel on
+the two stacks. Each instance takes its channel's read stream on the west edge, returns its results on the east
+edge to the solver's vector unit, and is controlled over AHB-Lite from the south edge. What is seen at the ports
+and registers is specified in the loden-spmv interface document. These notes give the physical and electrical
+side that the chip needs and cannot read from the views.
 
-Placement and pins
-------------------
+The figures are those of run clean-1 (commit e8d7424), the latest whole run, and are of the recovered design as
+its sign-off configuration ``loden_spmv_eco`` reported them, unless a table names another run. The clock tree
+has been rebuilt since clean-1 (run tree-1), so the clock and port figures of the released block will differ
+from these.
 
-The macro's outline is a 3:2 rectangle with west and east as its short edges. The matrix stream pins are on the
-west edge and face the memory controller's read-return path. The result stream pins are on the east edge and face
-the solver's vector unit. The AHB-Lite pins are on the south edge, and ``clk``, ``rst_n`` and the scan pins on the
-north edge. Signal pins are on M4 and M5, and the supply pins VDD and VSS are straps on M9. The macro uses M1 to M7
-for signals and M8 and M9 for its grid, so the chip may route over it only on layers above M9.
+Outline and pins
+----------------
 
-Timing budgets
---------------
+The outline is 183.6 by 123.12 um, a 3:2 rectangle with west and east as the short edges. The core sits 2.16 um
+inside the outline on every side. The block's cells, rows and supply metal keep at least 2.13 um from the
+outline, and only signal wiring enters the ring outside the core. The macro is meant to sit with its west edge
+toward the memory controller's read-return path and its east edge toward the vector unit.
 
-The block was closed with the budgets below, counted from the mean clock arrival at its port registers. An
-integration that spends more outside the block must come back to the block owner.
+Each signal pin is a rectangle of 0.024 by 0.3 um that touches the outline. Pins on the west and east edges are
+on M4 tracks, and pins on the north and south edges on M5 tracks, both at a track pitch of 0.048 um. The stream
+handshake and beat-type pins sit near the middle of their edge, 59.8 to 63.4 um from the south edge.
+
+.. list-table:: Signal pins, from the abstract of run clean-1 (positions along the edge from the south-west corner)
+   :header-rows: 1
+   :widths: 10 44 8 8 30
+
+   * - edge
+     - ports
+     - layer
+     - pins
+     - span (um)
+   * - west
+     - ``s_axis_tdata``, ``s_axis_tuser``, ``s_axis_tlast``, ``s_axis_tvalid``, ``s_axis_tready``
+     - M4
+     - 261
+     - 3.23 to 119.92
+   * - east
+     - ``m_axis_tdata``, ``m_axis_tlast``, ``m_axis_tvalid``, ``m_axis_tready``
+     - M4
+     - 67
+     - 3.85 to 119.24
+   * - south
+     - ``hclk``, ``hresetn`` and the AHB-Lite ports
+     - M5
+     - 88
+     - 3.28 to 52.76
+   * - north
+     - ``scan_in[15:0]``
+     - M5
+     - 16
+     - 4.57 to 51.47
+   * - north
+     - ``rst_n``, ``clk``, ``scan_en``
+     - M5
+     - 3
+     - 91.12 to 92.46
+   * - north
+     - ``scan_out[15:0]``
+     - M5
+     - 16
+     - 132.16 to 179.05
+
+Layers and keep-out
+-------------------
+
+The block routes its signals on M1 to M7 (its wires are on M2 to M7, and the sign-off of clean-1 found no signal
+net above M7) and uses M8 and M9 for its supply grid only. The abstract obstructs M1 to M9 and the
+threshold-voltage layers over the whole outline. The chip therefore routes nothing over the macro on M1 to M9,
+and may use only V9 and Pad above it. That is also the way its supply grid reaches the block's M9 straps.
+
+Beside the macro all layers are free. The block needs no halo, because its cells and supply metal keep 2.13 um
+from the outline, and a chip cell may abut the outline. A chip wire reaches a signal pin on the pin's layer from
+outside the outline.
+
+Supply grid and pins
+--------------------
+
+The block has one supply pair, VDD and VSS. Its supply pins are the 17 VDD and 17 VSS straps of its M9 grid,
+which run north to south over the whole core. The grid is built by the power grid stage of the flow as below.
+
+.. list-table:: Supply grid (um), with the pitch from one VDD and VSS pair to the next
+   :header-rows: 1
+   :widths: 12 30 12 12 12 22
+
+   * - layer
+     - use
+     - width
+     - spacing
+     - pitch
+     - direction
+   * - M1, M2
+     - cell rails, along the rows
+     - 0.018
+     -
+     - row
+     - horizontal
+   * - M5
+     - straps (over the SRAMs, a macro grid at 2.16 pitch)
+     - 0.12
+     - 0.072
+     - 2.7
+     - vertical
+   * - M6
+     - straps
+     - 0.288
+     - 0.096
+     - 5.4
+     - horizontal
+   * - M7
+     - sparse straps, since M7 also carries signals
+     - 0.544
+     - 0.544
+     - 21.6
+     - vertical
+   * - M8
+     - straps
+     - 1.6
+     - 1.6
+     - 10.8
+     - horizontal
+   * - M9
+     - straps, the supply pins
+     - 1.6
+     - 1.6
+     - 10.8
+     - vertical
+
+Measured from the macro's origin, the VSS straps start at x = 3.36 + 10.8k um and the VDD straps at
+x = 6.56 + 10.8k um (k = 0 to 16), and each strap runs from y = 2.151 to 120.969 um. The chip must connect all
+34 straps, because the IR analysis below takes all of them as supplies.
+
+Clocks
+------
+
+``clk`` (833 ps) enters on the north edge and ``hclk`` (1,667 ps) on the south edge. They are asynchronous to
+each other, and the chip needs no phase relation between them. The port budgets count from the mean clock
+arrival at the block's registers, not from the clock pin. The chip must therefore balance the registers that
+face each interface to the arrival at the block's clock pin plus the mean insertion below, at SS and at FF.
+
+.. list-table:: Clock arrival at the register clock pins from the clock pin (ps), run clean-1, with
+   BUFx4_ASAP7_75t_R driving the pin
+   :header-rows: 1
+   :widths: 12 12 12 12 12 20 20
+
+   * - clock
+     - corner
+     - earliest
+     - mean
+     - latest
+     - port registers from the mean
+     - port registers
+   * - clk
+     - SS
+     - 271.5
+     - 298.4
+     - 325.2
+     - 21.6
+     - 364
+   * - clk
+     - TT
+     - 199.4
+     - 219.9
+     - 242.2
+     - 15.9
+     - 364
+   * - clk
+     - FF
+     - 159.4
+     - 176.6
+     - 200.3
+     - 14.1
+     - 364
+   * - hclk
+     - SS
+     - 86.3
+     - 88.6
+     - 91.1
+     - 2.4
+     - 93
+   * - hclk
+     - TT
+     - 63.5
+     - 65.6
+     - 68.2
+     - 2.4
+     - 93
+   * - hclk
+     - FF
+     - 51.1
+     - 53.0
+     - 55.8
+     - 2.5
+     - 93
+
+A port register is one that a port path starts or ends at. The specification holds the port registers within
+30 ps of the mean. The skew over all 8,728 clk registers is 53.7 ps at SS.
+
+After clean-1 the tree builder was changed to put each tree buffer at the centre of its loads, and the scan
+chains were stitched in tree order (run tree-1). The new tree was measured at the clock tree stage before
+routing. Its figures use placement parasitics and count the SRAM clock pins as sinks, and are therefore not
+comparable one for one with the table above. They point to a longer tree. The released block's insertion is
+the one that its sign-off reports.
+
+.. list-table:: The new tree at SS before routing (ps), run tree-1
+   :header-rows: 1
+   :widths: 15 15 15 15 15 25
+
+   * - clock
+     - sinks
+     - earliest
+     - mean
+     - latest
+     - skew
+   * - clk
+     - 8,736
+     - 297.0
+     - 345.8
+     - 387.6
+     - 90.6
+   * - hclk
+     - 242
+     - 99.4
+     - 102.1
+     - 108.5
+     - 9.1
+
+The Liberty views also carry each tree, as ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs on ``clk``
+and ``hclk``. They are written in the flow's session without the port driver, and their values differ from
+the table. The budgets count from the mean.
+
+Port budgets and margins
+------------------------
+
+The block was closed with the budgets below, counted from the mean clock arrival at its registers. Each
+budget is the maximum outside delay, and the minimum outside delay is zero on all ports. An integration that
+spends more outside the block must come back to the block owner.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 20 50
+   :widths: 30 25 45
 
    * - interface
      - outside the block
      - note
-   * - matrix stream, all ports
+   * - matrix stream (west)
      - 540 ps
-     - the memory controller's read-return flops sit beyond the HBM PHY; its credit loop allows no added stage
-   * - result stream, all ports
+     - the memory controller's read-return flops sit beyond the HBM PHY, and its credit loop allows no added
+       stage
+   * - result stream (east)
      - 375 ps
      -
-   * - AHB-Lite
+   * - AHB-Lite (south)
      - 800 ps
      - on hclk
-   * - ``rst_n``
-     - asynchronous
-     - synchronized inside; minimum length in the interface document
-   * - scan ports in shift mode
+   * - ``rst_n`` (north)
+     - 416.5 ps
+     - asynchronous and synchronized inside, with its path to the synchronizer bounded to one clk period
+   * - scan ports in functional mode (north)
+     - 416.5 ps, chain 15 833.5 ps
+     - half the period of the chain's clock
+   * - all ports in shift mode
      - 2.0 ns
      - both clocks at 200 MHz
 
 Every input was timed as driven by BUFx4_ASAP7_75t_R and every output as loading 5 fF.
 
-Resets and clocks
------------------
+The margins that the block leaves are the worst slack over the ports of each interface in the functional
+mode. A setup margin is how far the chip may exceed the budget before the block's side of the path fails. A
+hold margin counts from the zero minimum delay. On an input it is how much earlier than the mean clock arrival
+the chip's data may change, and on an output it is how much hold the chip's receiving register may need
+beyond that arrival.
 
-Both clocks must run while either reset is asserted, because every register resets synchronously. ``rst_n``
-must stay low for at least 16 clk cycles and 8 hclk cycles, and ``hresetn`` for at least 4 hclk cycles.
-``hresetn`` must be released synchronously to hclk, as the AHB rule requires.
+.. list-table:: Port margins in functional mode (ps), run clean-1, recovered design
+   :header-rows: 1
+   :widths: 22 6 9 9 9 9 9 9 18
+
+   * - interface
+     - dir
+     - setup SS
+     - setup TT
+     - setup FF
+     - hold SS
+     - hold TT
+     - hold FF
+     - worst port (setup SS, hold FF)
+   * - matrix stream (west)
+     - in
+     - 21.8
+     - 106.4
+     - 149.2
+     - 49.2
+     - 23.7
+     - 10.7
+     - ``s_axis_tdata[236]``, ``s_axis_tdata[169]``
+   * - matrix stream (west)
+     - out
+     - 94.2
+     - 150.2
+     - 181.0
+     - 142.3
+     - 95.8
+     - 66.7
+     - ``s_axis_tready``
+   * - result stream (east)
+     - in
+     - 16.4
+     - 130.3
+     - 184.4
+     - 41.8
+     - 25.8
+     - 19.7
+     - ``m_axis_tready``
+   * - result stream (east)
+     - out
+     - 169.9
+     - 247.9
+     - 287.1
+     - 99.1
+     - 65.6
+     - 43.3
+     - ``m_axis_tvalid``, ``m_axis_tdata[26]``
+   * - AHB-Lite (south)
+     - in
+     - 82.2
+     - 329.9
+     - 466.8
+     - 48.4
+     - 28.4
+     - 19.4
+     - ``haddr[2]``, ``hresetn``
+   * - AHB-Lite (south)
+     - out
+     - 655.1
+     - 710.8
+     - 741.8
+     - 116.6
+     - 75.3
+     - 51.3
+     - ``hrdata[17]``, ``hrdata[15]``
+   * - ``rst_n`` (north)
+     - in
+     - 39.6
+     - 141.4
+     - 198.3
+     -
+     -
+     -
+     - no hold check
+   * - scan (north)
+     - in
+     - 160.1
+     - 226.8
+     - 250.7
+     - 23.4
+     - 14.2
+     - 10.2
+     - ``scan_in[11]``, ``scan_in[2]``
+   * - scan (north)
+     - out
+     - 113.2
+     - 201.5
+     - 228.5
+     - 117.6
+     - 79.9
+     - 55.2
+     - ``scan_out[1]``, ``scan_out[10]``
+
+The smallest setup margins are at SS on ``m_axis_tready`` (16.4 ps) and the matrix stream inputs (21.8 ps), and
+the smallest hold margins at FF on the scan and matrix stream inputs (10.2 and 10.7 ps). Inside the block the
+worst paths have 12.7 ps of setup at SS and 2.5 ps of hold at FF. The ``rst_n`` figure is its margin against
+the one-period bound, since the synchronizer retimes both of its edges.
+
+In shift mode the ports keep at least 2,215 ps of setup margin at SS (``haddr[2]``) on their 2 ns budget, and
+the scan ports at least 2,590 ps (``scan_out[15]``). The hold margins of each interface are the same as in the
+functional mode.
+
+Resets
+------
+
+Both clocks must run while either reset is asserted, because the registers reset synchronously. The minimum
+length of each reset is given in the interface document (section Resets). ``hresetn`` must be released
+synchronously to hclk, as the AHB rule requires. ``rst_n`` may change at any time, because a two-stage
+synchronizer retimes both of its edges onto clk.
 
 After a reset of the engine alone, the memory controller must drop the rest of the interrupted pass, including
 reads still in flight, and start the next pass with its first x beat. The vector unit must drop the partial
 results of the interrupted pass, which end without ``m_axis_tlast``. The block cannot tell an interrupted
-segment from a new one, so this rule is the integration's.
+segment from a new one, and this rule is for the chip to keep.
 
 Power
 -----
 
-The block has one supply pair, VDD and VSS. Its static drop was computed with each SRAM at its Liberty power
-plus 1.0 mW, against a limit of 2.5% per rail. The chip's own drop to the block's M9 pins comes on top of it.
+The power below is for the testbench's banded workload, which sustains 2.9994 blocks per cycle with three lanes
+at 1.2 GHz and 600 MHz, at TT (0.70 V). The activity comes from a simulation without cell delays, so glitch
+power is left out. Each SRAM counts its Liberty power (3.38 mW on this workload) plus the 1.0 mW that the
+specification adds for the IR analysis, and that addition is part of the total.
+
+.. list-table:: Power at TT on the banded workload (mW), run clean-1, recovered design
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - figure
+     - one block
+     - 64 instances
+   * - total
+     - 77.84
+     - 4,982
+   * - dynamic (total less leakage)
+     - 76.76
+     - 4,913
+   * - leakage
+     - 1.08
+     - 69.3
+   * - of which in the SRAMs
+     - 1.03
+     - 66.0
+   * - of which in the standard cells
+     - 0.05
+     - 3.3
+   * - clock network
+     - 8.80
+     - 563
+   * - SRAM addition in the total (8 x 1.0 mW)
+     - 8.00
+     - 512
+
+The leakage recovery report gives the leakage at the slow corner too. The SRAM has a typical view only, and its
+1.03 mW stands at both corners.
+
+.. list-table:: Leakage after recovery (mW), run clean-1, from the recovery ECO's report
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - corner
+     - one block
+     - 64 instances
+   * - TT
+     - 1.08
+     - 69.2
+   * - SS
+     - 1.51
+     - 96.6
+
+IR drop
+-------
+
+Sign-off computes the static drop at TT (0.70 V) with the total power above, which takes each SRAM at its
+Liberty power plus 1.0 mW, as if it read every cycle. The supplies are ideal over the whole area of the 17 M9
+straps of each net, and the limit is 2.5% of the supply on each rail.
+
+Drops at the block and at the chip add. We take the 2.5% as the total from the chip's supply to any cell of the
+block. The block keeps the drop that it was measured at, and the chip's drop to the block's M9 straps must stay
+within the rest.
+
+.. list-table:: IR drop per rail at 0.70 V, run clean-1, recovered design
+   :header-rows: 1
+   :widths: 12 22 22 22 22
+
+   * - rail
+     - limit
+     - block's drop
+     - worst point
+     - left for the chip
+   * - VDD
+     - 2.5% (17.5 mV)
+     - 1.17% (8.19 mV)
+     - SRAM of bank 3
+     - 1.33% (9.31 mV)
+   * - VSS
+     - 2.5% (17.5 mV)
+     - 1.18% (8.28 mV)
+     - SRAM of bank 3
+     - 1.32% (9.22 mV)
+
+Each block draws 111 mA at TT on this workload (77.84 mW at 0.70 V), or 7.1 A for the 64 instances. The chip's
+drop is to be taken at that current, to the worst point on any of the 34 straps, since the block's figure
+assumes all of them at the supply. The chip's share moves with the block's measured drop and is read again from
+the final run.
+
+Scan
+----
+
+Sixteen chains are stitched in layout, fifteen on clk and one on hclk, since no chain mixes clocks. The
+registers are ASAP7 SDFH scan flops, which have only an inverted output (QN). Each flop's QN drives the next
+flop's SI, so the k-th flop from ``scan_in`` (k from 0) holds the shifted bit inverted k times, and a chain of
+odd length inverts from ``scan_in`` to ``scan_out``.
+
+.. list-table:: Scan chains, run tree-1 (the lengths are the same in clean-1)
+   :header-rows: 1
+   :widths: 15 12 18 15 40
+
+   * - chains
+     - clock
+     - ports
+     - flops each
+     - ``scan_out`` against ``scan_in``
+   * - 0 to 12
+     - clk
+     - ``[0]`` to ``[12]``
+     - 582
+     - not inverted
+   * - 13 and 14
+     - clk
+     - ``[13]``, ``[14]``
+     - 581
+     - inverted
+   * - 15
+     - hclk
+     - ``[15]``
+     - 242
+     - not inverted
+
+Shift runs both clocks at 200 MHz with ``scan_en`` held at 1, which also opens the clock gates through their
+test enable. A full load takes 582 shift cycles on clk and 242 on hclk. Capture runs in the functional mode,
+whose timing covers it at 1.2 GHz and 600 MHz. Both modes hold ``scan_en`` constant (0 in the functional mode,
+1 in shift). No path from ``scan_en`` is timed, and the chip should switch it with both clocks stopped. The
+SRAMs have no test access, and the chains cover the registers around them.
+
+The chain order can be traced in the netlist. The stitch stage also lists it, with each chain's length and
+inversion, in ``scan_chains.json`` beside the closed database, which is not one of the hand-off views. In
+clean-1 a shift was simulated through all 16 chains of the recovered database (8,970 flops).
+
+SRAM model
+----------
+
+The SRAM (fakeram7_256x32) comes with a typical view only (0.70 V, 25 C) and has no layout in the kit. The
+figures that rest on it are estimates:
+
+- its timing at SS and FF, the typical view derated by 10% each way in the block's constraints (5% for the
+  standard cells), and the slack of the paths through it
+- its leakage, 0.129 mW per SRAM and 1.03 mW of the block's 1.08 mW at TT, the same at all corners
+- its power on the workload, and with it the SRAMs' share of the power and IR figures above
+
+Its layout is an empty cell in the GDS and a black box of LEF pins in the sign-off's DRC and LVS.
+
+No port path passes through an SRAM, and the port margins do not rest on the model.
 
 Hand-off views
 --------------
 
-Every view comes from the recovered database in ``build/eco`` (``make eco-views``): GDS, LEF abstract, netlist,
-SPEF, SDC and Liberty models ``loden_spmv_SS.lib`` and ``loden_spmv_FF.lib``. Each Liberty model is written in a
-session with its own corner only, and with the port driver and load of the budgets taken off, because the
-chip's timing supplies its own. The SRAM model has a typical view only, so its timing in every corner is an
-estimate, derated by 10% in the block's constraints.
+``make handoff`` collects the views of the recovered database from ``build/eco`` into ``build/handoff``, with a
+manifest. It runs ``make eco-views`` first, which rebuilds whatever is out of date. The views are not committed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - file
+     - content
+   * - ``loden_spmv.gds``
+     - layout of the recovered design, with the eight SRAMs as empty cells
+   * - ``loden_spmv.lef``
+     - abstract: outline, signal pins on M4 and M5, supply pins on M9, M1 to M9 obstructed over the outline
+   * - ``loden_spmv.v``
+     - the signed-off netlist of the recovered design, scan chains stitched
+   * - ``loden_spmv.spef``
+     - extracted parasitics of the recovered design (ASAP7 has one set of RC rules for SS and FF)
+   * - ``loden_spmv_func.sdc``, ``loden_spmv_shift.sdc``
+     - the block's constraints by mode, with each port delay referenced to the clock pin of the register
+       nearest the mean clock arrival at SS
+   * - ``loden_spmv_SS.lib``, ``loden_spmv_FF.lib``
+     - timing models at each corner, written without the port driver and load, since the chip's timing
+       supplies its own
+   * - ``loden_spmv_vt.rpt``
+     - Vt mix before and after recovery, leakage of one block and of 64 at TT and SS, and the worst slack in
+       each mode and corner
+   * - ``MANIFEST``
+     - size and SHA-256 of each view, the commit of the checkout that collected them, and any files that
+       differed from it
+
+The port margins above are those of the netlist with its parasitics. How far the Liberty models stand from the
+netlist at the ports is given in the loden-spmv specification (section Timing model accuracy). While the
+difference is over the limit given there, boundary paths are closed on the netlist and SPEF.

@@ -319,6 +319,49 @@ is the period less the outside delay and the uncertainty.
      - 1,667 - 800 - 50 = 817 ps
      - address decode before the read-data register
 
+Timing model accuracy
+~~~~~~~~~~~~~~~~~~~~~
+
+Chip integration times the block through its Liberty models at SS and FF, which ``write_timing_model`` writes
+from the recovered database with its SPEF and the functional constraints. ``make check-liberty`` compares each
+model with the routed netlist and its SPEF. Both views get the functional port budgets and the same port driver
+and load, and each corner is timed in an OpenROAD session of its own. The model has no registers to take a mean
+clock arrival from, so in both views the port delays count from the clock pin. The slacks are therefore not the
+signed-off ones, and only the difference between the views is judged. For every port, the setup and hold slack
+at an input and the late and early arrival at an output may differ by at most 8 ps.
+
+The limit follows from how the model is used. An integrator who closes a boundary path on the model has only the
+clock uncertainty left as margin against the netlist. The smallest at the boundary is the 8 ps hold uncertainty
+of clk and hclk, so a larger model error could pass a hold check at the block's pins that the netlist fails.
+
+The models of run clean-1 do not meet the limit. The largest differences, model minus netlist, are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure
+     - SS
+     - FF
+   * - setup slack at an input
+     - +37 ps
+     - +19 ps
+   * - hold slack at an input
+     - +28 ps
+     - +12 ps
+   * - late arrival at an output
+     - -25 ps
+     - -10 ps
+   * - early arrival at an output
+     - +54 ps
+     - +33 ps
+
+Every error is on the optimistic side. The model keeps one value per arc, so under the 5% derates it cannot
+keep the early and the late clock arrival inside the block apart, and an output's early arrival takes the late
+value. The views are also written with an ideal edge at the clock pins, whose arcs have no slew input, so the
+first stage of each tree is faster in the model than behind the abutting block's driver. Until the models meet
+the limit, boundary paths are closed on the netlist and SPEF, which are delivered with them.
+
 SRAM read and accumulator
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 

@@ -1,7 +1,7 @@
 # loden_spmv back end, from the clock tree to the hand-off views
 # Included after flow/flow.mk, or run as 'make -f flow/flow.mk -f flow/backend.mk flow-final'.
 
-.PHONY: flow-tree flow-stitch flow-cts flow-grt flow-drt flow-final clock-tree vt-mix
+.PHONY: flow-tree flow-stitch flow-cts flow-grt flow-drt flow-fix flow-final clock-tree vt-mix
 
 flow-tree: flow-place
 	$(STAMP) tree --inputs flow/tree.tcl $(OPENROAD_VIEWS) $(CONSTRAINTS) \
@@ -28,11 +28,17 @@ flow-grt: flow-cts
 flow-drt: flow-grt
 	$(STAMP) drt --inputs flow/drt.tcl $(OPENROAD_VIEWS) \
 	    --vars NUM_CORES FLOW_HOME --tools openroad --after grt \
-	    --outputs $(FLOW_DIR)/6_final.odb -- openroad -exit flow/drt.tcl
+	    --outputs $(FLOW_DIR)/route.odb -- openroad -exit flow/drt.tcl
 
-flow-final: flow-drt
-	$(STAMP) final --inputs flow/final.tcl flow/gds.py flow/units.py flow/picture.py $(OPENROAD_VIEWS) $(CONSTRAINTS) \
+flow-fix: flow-drt
+	$(STAMP) fix --inputs flow/extract.tcl flow/fix.tcl $(OPENROAD_VIEWS) $(CONSTRAINTS) \
 	    --vars SDC NUM_CORES FLOW_HOME --tools openroad --after drt \
+	    --outputs $(FLOW_DIR)/6_final.odb -- \
+	    sh -c 'openroad -exit flow/extract.tcl && openroad -exit flow/fix.tcl'
+
+flow-final: flow-fix
+	$(STAMP) final --inputs flow/final.tcl flow/gds.py flow/units.py flow/picture.py $(OPENROAD_VIEWS) $(CONSTRAINTS) \
+	    --vars SDC NUM_CORES FLOW_HOME --tools openroad --after fix \
 	    --outputs $(FLOW_DIR)/6_final.gds $(FLOW_DIR)/6_final.v $(FLOW_DIR)/6_final.sdc $(FLOW_DIR)/6_final.spef \
 	    $(FLOW_DIR)/loden_spmv.lef $(FLOW_DIR)/layout.png -- \
 	    sh -c 'openroad -exit flow/final.tcl && klayout -zz -r flow/gds.py && \

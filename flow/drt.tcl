@@ -1,4 +1,4 @@
-# Detailed route, fill and decap, and the final database
+# Detailed route
 source flow/setup.tcl
 read_db $::env(OUT_DIR)/grt.odb
 set report_dir $::env(OUT_DIR)/reports
@@ -13,23 +13,6 @@ close $handle
 puts "drt: $markers violations left by the router"
 
 write_db $::env(OUT_DIR)/route.odb
-
-# Fill and decap
-# Each row segment takes fill of its neighbours' Vt implant, so every flavour's
-# fillers and decaps are offered. They have no metal above the rails, so they go in
-# after routing.
-set fill_cells {}
-foreach flavour $flavours {
-    foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
-        lappend fill_cells ${cell}_ASAP7_75t_$flavour
-    }
-}
-filler_placement $fill_cells
-global_connect
-check_placement -verbose
-report_design_area
-
-write_db $::env(OUT_DIR)/6_final.odb
 if {$markers > 0} {
     error "drt: $markers violations left by the router, see $report_dir/drt_drc.rpt"
 }

@@ -39,3 +39,11 @@ command = "make vt-mix ROUTED=build/eco/6_final.odb"
 says = "is under 30%"
 needs = ["build/eco/6_final.odb"]
 release = true
+
+[[fault]]
+name = "lef_pin_on_wrong_layer"
+build = "python3 tests/faults/handoff_views.py move-pin --lef build/handoff/loden_spmv.lef"
+command = "make check-lef"
+says = "pin s_axis_tready has shapes"
+needs = ["build/handoff/loden_spmv.lef", "build/eco/6_final.odb"]
+release = true

@@ -1,0 +1,112 @@
+# Last setup and hold misses repaired on the routed database, fill and decap, and the final database
+source flow/setup.tcl
+read_timing_views {SS FF}
+read_db $::env(OUT_DIR)/route.odb
+set_flow_parasitics
+set_flow_dont_use
+set ::clock_tree_built 1
+read_flow_constraints
+set block [ord::get_db_block]
+set report_dir $::env(OUT_DIR)/reports
+file mkdir $report_dir
+
+# Extracted parasitics
+# The routed wires, extracted in a session of their own, serve both corners. Nets that
+# the repair makes or changes are estimated by the resizer until the final extraction.
+foreach corner {SS FF} {
+    read_spef -corner $corner $::env(OUT_DIR)/route.spef
+}
+proc report_slack {stage} {
+    foreach {corner side check} {SS -max setup FF -min hold} {
+        set worst [sta::worst_slack -corner $corner $side]
+        set total [sta::total_negative_slack -corner $corner $side]
+        puts [format "%s: %s at %s, WNS %.1f ps, TNS %.1f ps" $stage $check $corner $worst $total]
+    }
+}
+report_slack fix-routed
+
+# Cells and connections before the repair
+set before_cells [dict create]
+foreach inst [$block getInsts] {
+    dict set before_cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+}
+set before_nets [dict create]
+foreach net [$block getNets] {
+    dict set before_nets [$net getName] [lsort [lmap iterm [$net getITerms] {$iterm getName}]]
+}
+
+# Repair
+# With both corners in one session this reads about 3 ps of setup and 1 ps of hold
+# better than sign-off's sessions of one corner, so the margins are 10 and 8 ps. scan_en
+# is freed for hold, as in the earlier stages, so that shift paths are repaired too.
+global_route -start_incremental
+repair_timing -setup -setup_margin 10 -repair_tns 100
+unset_case_analysis [get_ports scan_en]
+repair_timing -hold -hold_margin 8 -repair_tns 100
+set_case_analysis 0 [get_ports scan_en]
+detailed_placement
+check_placement -verbose
+report_slack fix-repaired
+
+# Wires of the changed nets
+# A net is rerouted when its pins changed or when one of its cells is new, resized or
+# moved. Every other wire stays as routed.
+set changed_nets [dict create]
+foreach inst [$block getInsts] {
+    set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+    set name [$inst getName]
+    if {![dict exists $before_cells $name] || [dict get $before_cells $name] ne $now} {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+                dict set changed_nets [$net getName] $net
+            }
+        }
+    }
+}
+foreach net [$block getNets] {
+    set name [$net getName]
+    if {[$net getSigType] in {POWER GROUND}} {
+        continue
+    }
+    set pins [lsort [lmap iterm [$net getITerms] {$iterm getName}]]
+    if {![dict exists $before_nets $name] || [dict get $before_nets $name] ne $pins} {
+        dict set changed_nets $name $net
+    }
+}
+dict for {name net} $changed_nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+}
+puts "fix: [dict size $changed_nets] nets to route again"
+
+# Routing of the changed nets
+global_route -end_incremental
+set_routing_layers -signal M2-M7 -clock M4-M7
+detailed_route -output_drc $report_dir/fix_drc.rpt -droute_end_iter 64 -verbose 1
+set handle [open $report_dir/fix_drc.rpt]
+set markers [regexp -all -line {^\s*violation type:} [read $handle]]
+close $handle
+puts "fix: $markers violations left by the router"
+
+# Fill and decap
+# Each row segment takes fill of its neighbours' Vt implant, so every flavour's
+# fillers and decaps are offered. They have no metal above the rails, so they go in
+# after routing.
+set fill_cells {}
+foreach flavour $flavours {
+    foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+        lappend fill_cells ${cell}_ASAP7_75t_$flavour
+    }
+}
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+report_design_area
+
+write_db $::env(OUT_DIR)/6_final.odb
+if {$markers > 0} {
+    error "fix: $markers violations left by the router, see $report_dir/fix_drc.rpt"
+}
