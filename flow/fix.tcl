@@ -37,10 +37,12 @@ foreach net [$block getNets] {
 
 # Repair
 # With both corners in one session this reads about 3 ps of setup and 1 ps of hold
-# better than sign-off's sessions of one corner, so the margins are 10 and 8 ps. scan_en
-# is freed for hold, as in the earlier stages, so that shift paths are repaired too.
+# better than sign-off's sessions of one corner, so the margins are 8 ps. Setup repair
+# only resizes, swaps pins and clones, because rebuffering a routed net needs its global
+# route, which this session does not have (RSZ-0074). scan_en is freed for hold, as in
+# the earlier stages, so that shift paths are repaired too.
 global_route -start_incremental
-repair_timing -setup -setup_margin 10 -repair_tns 100
+repair_timing -setup -setup_margin 8 -repair_tns 100 -skip_buffering -skip_buffer_removal
 unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin 8 -repair_tns 100
 set_case_analysis 0 [get_ports scan_en]
