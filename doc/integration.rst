@@ -7,10 +7,8 @@ edge to the solver's vector unit, and is controlled over AHB-Lite from the south
 and registers is specified in the loden-spmv interface document. These notes give the physical and electrical
 side that the chip needs and cannot read from the views.
 
-The figures are those of run clean-1 (commit e8d7424), the latest whole run, and are of the recovered design as
-its sign-off configuration ``loden_spmv_eco`` reported them, unless a table names another run. The clock tree
-has been rebuilt since clean-1 (run tree-1), so the clock and port figures of the released block will differ
-from these.
+The figures are those of run release-1 (commit 9c6f1c8), the run behind release 1.0, and are of the recovered
+design as its sign-off configuration ``loden_spmv_eco`` reported them, unless a table names another run.
 
 Outline and pins
 ----------------
@@ -24,7 +22,7 @@ Each signal pin is a rectangle of 0.024 by 0.3 um that touches the outline. Pins
 on M4 tracks, and pins on the north and south edges on M5 tracks, both at a track pitch of 0.048 um. The stream
 handshake and beat-type pins sit near the middle of their edge, 59.8 to 63.4 um from the south edge.
 
-.. list-table:: Signal pins, from the abstract of run clean-1 (positions along the edge from the south-west corner)
+.. list-table:: Signal pins, from the abstract of run release-1 (positions along the edge from the south-west corner)
    :header-rows: 1
    :widths: 10 44 8 8 30
 
@@ -67,7 +65,7 @@ handshake and beat-type pins sit near the middle of their edge, 59.8 to 63.4 um 
 Layers and keep-out
 -------------------
 
-The block routes its signals on M1 to M7 (its wires are on M2 to M7, and the sign-off of clean-1 found no signal
+The block routes its signals on M1 to M7 (its wires are on M2 to M7, and the sign-off of release-1 found no signal
 net above M7) and uses M8 and M9 for its supply grid only. The abstract obstructs M1 to M9 and the
 threshold-voltage layers over the whole outline. The chip therefore routes nothing over the macro on M1 to M9,
 and may use only V9 and Pad above it. That is also the way its supply grid reaches the block's M9 straps.
@@ -141,7 +139,7 @@ each other, and the chip needs no phase relation between them. The port budgets 
 arrival at the block's registers, not from the clock pin. The chip must therefore balance the registers that
 face each interface to the arrival at the block's clock pin plus the mean insertion below, at SS and at FF.
 
-.. list-table:: Clock arrival at the register clock pins from the clock pin (ps), run clean-1, with
+.. list-table:: Clock arrival at the register clock pins from the clock pin (ps), run release-1, with
    BUFx4_ASAP7_75t_R driving the pin
    :header-rows: 1
    :widths: 12 12 12 12 12 20 20
@@ -155,78 +153,50 @@ face each interface to the arrival at the block's clock pin plus the mean insert
      - port registers
    * - clk
      - SS
-     - 271.5
-     - 298.4
-     - 325.2
-     - 21.6
-     - 364
+     - 269.9
+     - 319.5
+     - 350.1
+     - 39.8
+     - 365
    * - clk
      - TT
-     - 199.4
-     - 219.9
-     - 242.2
-     - 15.9
-     - 364
+     - 196.4
+     - 233.5
+     - 255.3
+     - 30.4
+     - 365
    * - clk
      - FF
-     - 159.4
-     - 176.6
-     - 200.3
-     - 14.1
-     - 364
+     - 156.8
+     - 185.9
+     - 202.8
+     - 24.7
+     - 365
    * - hclk
      - SS
-     - 86.3
-     - 88.6
-     - 91.1
-     - 2.4
+     - 87.8
+     - 89.3
+     - 94.5
+     - 3.1
      - 93
    * - hclk
      - TT
-     - 63.5
-     - 65.6
-     - 68.2
-     - 2.4
+     - 64.7
+     - 66.1
+     - 70.4
+     - 2.1
      - 93
    * - hclk
      - FF
-     - 51.1
-     - 53.0
-     - 55.8
-     - 2.5
+     - 52.1
+     - 53.5
+     - 57.2
+     - 1.5
      - 93
 
-A port register is one that a port path starts or ends at. The specification holds the port registers within
-30 ps of the mean. The skew over all 8,728 clk registers is 53.7 ps at SS.
-
-After clean-1 the tree builder was changed to put each tree buffer at the centre of its loads, and the scan
-chains were stitched in tree order (run tree-1). The new tree was measured at the clock tree stage before
-routing. Its figures use placement parasitics and count the SRAM clock pins as sinks, and are therefore not
-comparable one for one with the table above. They point to a longer tree. The released block's insertion is
-the one that its sign-off reports.
-
-.. list-table:: The new tree at SS before routing (ps), run tree-1
-   :header-rows: 1
-   :widths: 15 15 15 15 15 25
-
-   * - clock
-     - sinks
-     - earliest
-     - mean
-     - latest
-     - skew
-   * - clk
-     - 8,736
-     - 297.0
-     - 345.8
-     - 387.6
-     - 90.6
-   * - hclk
-     - 242
-     - 99.4
-     - 102.1
-     - 108.5
-     - 9.1
+A port register is one that a port path starts or ends at. The specification plans the port registers within
+30 ps of the mean, and signoff holds them within 5% of the period (41.65 ps). At 39.8 ps at SS the release is
+inside signoff's limit and over the plan. The skew over all 8,728 clk registers is 80.2 ps at SS.
 
 The Liberty views also carry each tree, as ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs on ``clk``
 and ``hclk``. They are written in the flow's session without the port driver, and their values differ from
@@ -274,7 +244,7 @@ hold margin counts from the zero minimum delay. On an input it is how much earli
 the chip's data may change, and on an output it is how much hold the chip's receiving register may need
 beyond that arrival.
 
-.. list-table:: Port margins in functional mode (ps), run clean-1, recovered design
+.. list-table:: Port margins in functional mode (ps), run release-1, recovered design
    :header-rows: 1
    :widths: 22 6 9 9 9 9 9 9 18
 
@@ -289,93 +259,94 @@ beyond that arrival.
      - worst port (setup SS, hold FF)
    * - matrix stream (west)
      - in
-     - 21.8
-     - 106.4
-     - 149.2
-     - 49.2
-     - 23.7
-     - 10.7
-     - ``s_axis_tdata[236]``, ``s_axis_tdata[169]``
+     - 51.4
+     - 126.2
+     - 162.2
+     - 24.5
+     - 13.8
+     - 3.1
+     - ``s_axis_tdata[234]``, ``s_axis_tdata[37]``
    * - matrix stream (west)
      - out
-     - 94.2
-     - 150.2
-     - 181.0
-     - 142.3
-     - 95.8
-     - 66.7
+     - 69.0
+     - 130.6
+     - 167.2
+     - 167.4
+     - 111.8
+     - 81.0
      - ``s_axis_tready``
    * - result stream (east)
      - in
-     - 16.4
-     - 130.3
-     - 184.4
-     - 41.8
-     - 25.8
-     - 19.7
+     - 42.2
+     - 127.0
+     - 161.0
+     - 24.6
+     - 19.2
+     - 11.8
      - ``m_axis_tready``
    * - result stream (east)
      - out
-     - 169.9
-     - 247.9
-     - 287.1
-     - 99.1
-     - 65.6
-     - 43.3
-     - ``m_axis_tvalid``, ``m_axis_tdata[26]``
+     - 102.7
+     - 204.2
+     - 264.5
+     - 111.2
+     - 74.6
+     - 53.8
+     - ``m_axis_tvalid``, ``m_axis_tdata[35]``
    * - AHB-Lite (south)
      - in
-     - 82.2
-     - 329.9
-     - 466.8
-     - 48.4
-     - 28.4
-     - 19.4
-     - ``haddr[2]``, ``hresetn``
+     - 74.6
+     - 330.5
+     - 471.7
+     - 55.1
+     - 30.5
+     - 18.9
+     - ``haddr[2]``, ``hwdata[0]``
    * - AHB-Lite (south)
      - out
-     - 655.1
-     - 710.8
-     - 741.8
-     - 116.6
-     - 75.3
-     - 51.3
-     - ``hrdata[17]``, ``hrdata[15]``
+     - 613.0
+     - 684.2
+     - 724.5
+     - 117.3
+     - 75.5
+     - 51.4
+     - ``hrdata[31]``, ``hrdata[22]``
    * - ``rst_n`` (north)
      - in
-     - 39.6
-     - 141.4
-     - 198.3
+     - 22.7
+     - 131.4
+     - 188.8
      -
      -
      -
      - no hold check
    * - scan (north)
      - in
-     - 160.1
-     - 226.8
-     - 250.7
-     - 23.4
-     - 14.2
-     - 10.2
-     - ``scan_in[11]``, ``scan_in[2]``
+     - 102.2
+     - 174.0
+     - 213.0
+     - 2.4
+     - 3.0
+     - 0.1
+     - ``scan_in[14]``, ``scan_in[7]``
    * - scan (north)
      - out
-     - 113.2
-     - 201.5
-     - 228.5
-     - 117.6
-     - 79.9
-     - 55.2
-     - ``scan_out[1]``, ``scan_out[10]``
+     - 82.5
+     - 164.2
+     - 212.6
+     - 145.4
+     - 99.2
+     - 72.3
+     - ``scan_out[5]``, ``scan_out[0]``
 
-The smallest setup margins are at SS on ``m_axis_tready`` (16.4 ps) and the matrix stream inputs (21.8 ps), and
-the smallest hold margins at FF on the scan and matrix stream inputs (10.2 and 10.7 ps). Inside the block the
-worst paths have 12.7 ps of setup at SS and 2.5 ps of hold at FF. The ``rst_n`` figure is its margin against
-the one-period bound, since the synchronizer retimes both of its edges.
+The smallest setup margins are at SS on ``rst_n`` (22.7 ps) and ``m_axis_tready`` (42.2 ps), and the smallest
+hold margin at FF is on ``scan_in[7]`` (0.1 ps), whose path runs through the port buffer to the first flop of
+chain 7. Inside the block the worst paths have -2.2 ps of setup at SS (one clock gate's enable, which release
+1.0 is not signed off on) and 0.05 ps of hold at FF. The ``rst_n`` figure is its margin against the one-period
+bound, since the synchronizer retimes both of its edges.
 
-In shift mode the ports keep at least 2,215 ps of setup margin at SS (``haddr[2]``) on their 2 ns budget, and
-the scan ports at least 2,590 ps (``scan_out[15]``). The hold margins of each interface are the same as in the
+In shift mode the ports keep at least 2,207 ps of setup margin at SS (``haddr[2]``) on their 2 ns budget, and
+the scan ports at least 2,549 ps (``scan_out[15]``). The hold margins of each interface are the same as in the
 functional mode.
 
 Resets
@@ -399,7 +370,7 @@ at 1.2 GHz and 600 MHz, at TT (0.70 V). The activity comes from a simulation wit
 power is left out. Each SRAM counts its Liberty power (3.38 mW on this workload) plus the 1.0 mW that the
 specification adds for the IR analysis, and that addition is part of the total.
 
-.. list-table:: Power at TT on the banded workload (mW), run clean-1, recovered design
+.. list-table:: Power at TT on the banded workload (mW), run release-1, recovered design
    :header-rows: 1
    :widths: 50 25 25
 
@@ -407,11 +378,11 @@ specification adds for the IR analysis, and that addition is part of the total.
      - one block
      - 64 instances
    * - total
-     - 77.84
-     - 4,982
+     - 77.86
+     - 4,983
    * - dynamic (total less leakage)
-     - 76.76
-     - 4,913
+     - 76.78
+     - 4,914
    * - leakage
      - 1.08
      - 69.3
@@ -422,8 +393,8 @@ specification adds for the IR analysis, and that addition is part of the total.
      - 0.05
      - 3.3
    * - clock network
-     - 8.80
-     - 563
+     - 8.96
+     - 573
    * - SRAM addition in the total (8 x 1.0 mW)
      - 8.00
      - 512
@@ -431,7 +402,7 @@ specification adds for the IR analysis, and that addition is part of the total.
 The leakage recovery report gives the leakage at the slow corner too. The SRAM has a typical view only, and its
 1.03 mW stands at both corners.
 
-.. list-table:: Leakage after recovery (mW), run clean-1, from the recovery ECO's report
+.. list-table:: Leakage after recovery (mW), run release-1, from the recovery ECO's report
    :header-rows: 1
    :widths: 50 25 25
 
@@ -443,7 +414,7 @@ The leakage recovery report gives the leakage at the slow corner too. The SRAM h
      - 69.2
    * - SS
      - 1.51
-     - 96.6
+     - 96.8
 
 IR drop
 -------
@@ -456,7 +427,7 @@ Drops at the block and at the chip add. We take the 2.5% as the total from the c
 block. The block keeps the drop that it was measured at, and the chip's drop to the block's M9 straps must stay
 within the rest.
 
-.. list-table:: IR drop per rail at 0.70 V, run clean-1, recovered design
+.. list-table:: IR drop per rail at 0.70 V, run release-1, recovered design
    :header-rows: 1
    :widths: 12 22 22 22 22
 
@@ -467,19 +438,18 @@ within the rest.
      - left for the chip
    * - VDD
      - 2.5% (17.5 mV)
-     - 1.17% (8.19 mV)
-     - SRAM of bank 3
-     - 1.33% (9.31 mV)
+     - 1.19% (8.34 mV)
+     - SRAM of bank 2
+     - 1.31% (9.16 mV)
    * - VSS
      - 2.5% (17.5 mV)
-     - 1.18% (8.28 mV)
+     - 1.20% (8.37 mV)
      - SRAM of bank 3
-     - 1.32% (9.22 mV)
+     - 1.30% (9.13 mV)
 
-Each block draws 111 mA at TT on this workload (77.84 mW at 0.70 V), or 7.1 A for the 64 instances. The chip's
+Each block draws 111 mA at TT on this workload (77.86 mW at 0.70 V), or 7.1 A for the 64 instances. The chip's
 drop is to be taken at that current, to the worst point on any of the 34 straps, since the block's figure
-assumes all of them at the supply. The chip's share moves with the block's measured drop and is read again from
-the final run.
+assumes all of them at the supply.
 
 Scan
 ----
@@ -489,7 +459,7 @@ registers are ASAP7 SDFH scan flops, which have only an inverted output (QN). Ea
 flop's SI, so the k-th flop from ``scan_in`` (k from 0) holds the shifted bit inverted k times, and a chain of
 odd length inverts from ``scan_in`` to ``scan_out``.
 
-.. list-table:: Scan chains, run tree-1 (the lengths are the same in clean-1)
+.. list-table:: Scan chains, run release-1
    :header-rows: 1
    :widths: 15 12 18 15 40
 
@@ -522,7 +492,7 @@ SRAMs have no test access, and the chains cover the registers around them.
 
 The chain order can be traced in the netlist. The stitch stage also lists it, with each chain's length and
 inversion, in ``scan_chains.json`` beside the closed database, which is not one of the hand-off views. In
-clean-1 a shift was simulated through all 16 chains of the recovered database (8,970 flops).
+release-1 a shift was simulated through all 16 chains of the recovered database (8,970 flops).
 
 SRAM model
 ----------

@@ -334,7 +334,7 @@ The limit follows from how the model is used. An integrator who closes a boundar
 clock uncertainty left as margin against the netlist. The smallest at the boundary is the 8 ps hold uncertainty
 of clk and hclk, so a larger model error could pass a hold check at the block's pins that the netlist fails.
 
-The models of run clean-1 do not meet the limit. The largest differences, model minus netlist, are:
+The models of run release-1 do not meet the limit. The largest differences, model minus netlist, are:
 
 .. list-table::
    :header-rows: 1
@@ -344,17 +344,17 @@ The models of run clean-1 do not meet the limit. The largest differences, model 
      - SS
      - FF
    * - setup slack at an input
-     - +37 ps
-     - +19 ps
+     - +38 ps
+     - +22 ps
    * - hold slack at an input
-     - +28 ps
-     - +12 ps
+     - +30 ps
+     - +14 ps
    * - late arrival at an output
-     - -25 ps
-     - -10 ps
+     - -28 ps
+     - -11 ps
    * - early arrival at an output
-     - +54 ps
-     - +33 ps
+     - +60 ps
+     - +37 ps
 
 Every error is on the optimistic side. The model keeps one value per arc, so under the 5% derates it cannot
 keep the early and the late clock arrival inside the block apart, and an output's early arrival takes the late

@@ -90,3 +90,23 @@ writes them.
      - 0
      - 9,353
      - 71,186
+   * - tree-1 (:doc:`tree-1`)
+     - 3d1c892
+     - clock tree, judged there; routed and trial repair
+     - +3.1
+     - 0
+     - +10.6
+     - 0
+     - 0
+     - 9,087
+     - 67,643
+   * - release-1 (:doc:`release-1`)
+     - 9c6f1c8
+     - empty build folder to GDS, ECO, hand-off, both sign-offs, SIGNOFF FAIL on one setup endpoint
+     - -2.2
+     - -2.2
+     - +0.05
+     - 0
+     - 0
+     - 9,099
+     - 67,702

@@ -101,7 +101,35 @@ The worst pin is now the root buffer's input, which the clk port drives. The scr
 builder's dummy loads (cells that drive nothing) as sinks, which on this database gave 189.3 ps of skew at SS in
 place of the registers' 90.6 ps. They now count for slew only.
 
-Not checked here
-----------------
+Routing and the repair that followed
+------------------------------------
 
-The tree-1 database was routed and signed off as a whole run; its record is route-3.
+The same database was then routed (``make eco-views``). Global routing had no overflow and its repair round
+left one endpoint at -8.6 ps. The detailed router finished with 0 markers. On the extracted SPEF, in sessions of
+one corner, the routed block missed both checks by a few ps::
+
+    u_gather.g_slot[11].slot_gate.gate/ENA (ICGx4_ASAP7_75t_R)  914.5  924.5  -10.0 (VIOLATED)
+    u_gather.g_slot[7].value_q[6]$_DFF_P_/SI (SDFHx1_ASAP7_75t_L)  211.3  207.6   -3.8 (VIOLATED)
+
+The setup miss is a clock gate's enable. The gate's clock pin sits high in the tree, 174 ps after the clk port
+at SS, while the enable is launched from a register 363 ps after it, so the gating check loses 189 ps to the
+tree before any logic. The new tree's mean insertion rose by about 25 ps over clean-1's, since its branch
+buffers now sit at their loads, and that took the enable paths of the gather's slot gates from about +10 ps to
+-10 ps. The hold misses are a shift path and an SRAM address pin, which moved by 12 ps from global route to the
+extracted wires.
+
+We added a repair stage on the routed database (``flow/fix.tcl``). It reads the extracted SPEF of the routed
+wires, repairs setup at SS and hold at FF with ``scan_en`` free, legalizes, routes again only the nets whose pins
+or cells changed, and then places fill. A trial with margins of 3 ps on this database gave::
+
+    fix-routed: setup at SS, WNS -10.0 ps, TNS -33.1 ps
+    fix-repaired: setup at SS, WNS 3.8 ps, TNS 0.0 ps
+    fix-repaired: hold at FF, WNS 3.9 ps, TNS 0.0 ps
+    fix: 23 nets to route again
+    fix: 0 violations left by the router
+
+Extracted again and timed one corner a session, the trial read +0.8 ps of setup at SS and +2.9 ps (func) and
++3.9 ps (shift) of hold at FF. The two-corner session reads about 3 ps of setup and 1 ps of hold better than
+that, so the stage's margins were raised before the release run. The trial took 26 minutes, most of it in the
+detailed router's pin access. Its database was not signed off. Run release-1 gives the stage's result with the
+raised margins.
