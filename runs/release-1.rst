@@ -208,6 +208,40 @@ BUFx16f beside the clk pin would take that pin to about 20 ps. Port skew rose fr
 inside signoff's 41.65 ps but over the 30 ps that the specification plans for, since the tree's branch buffers
 now sit at their loads and the tree builder's balance no longer holds exactly.
 
+Vt and leakage report
+---------------------
+
+An excerpt of ``build/handoff/loden_spmv_vt.rpt``, which ``flow/handoff_vt.py`` writes in ``make handoff`` from
+the closed and the recovered database and the ECO's report::
+
+    Standard cells by Vt flavour (area in um2)
+                        before                         after
+    flavour   cells  share    area  share    cells  share    area  share
+    RVT        2744   4.1%   265.5   2.9%    32387  47.8%  4091.9  45.0%
+    LVT       64554  95.4%  8776.5  96.5%    34911  51.6%  4950.2  54.4%
+    SLVT        404   0.6%    56.7   0.6%      404   0.6%    56.7   0.6%
+    total     67702 100.0%  9098.8 100.0%    67702 100.0%  9098.8 100.0%
+
+    Leakage (mW) of one block and of 64 instances
+    corner part              before    after   x64 before    x64 after
+    TT     standard cells    0.0751   0.0502         4.81         3.21
+    TT     SRAMs             1.0312   1.0312        66.00        66.00
+    TT     total             1.1063   1.0814        70.80        69.21
+    SS     standard cells    0.7149   0.4816        45.75        30.82
+    SS     SRAMs             1.0312   1.0312        66.00        66.00
+    SS     total             1.7461   1.5128       111.75        96.82
+
+    Timing after recovery (ps)
+    mode   corner  setup WNS  setup TNS   hold WNS   hold TNS
+    func   SS           -2.2       -2.2        2.4        0.0
+    func   TT          126.2        0.0        3.0        0.0
+    func   FF          161.0        0.0        0.1        0.0
+    shift  SS          609.2        0.0       15.6        0.0
+    shift  TT          686.4        0.0       11.1        0.0
+
+Its timing comes from OpenROAD sessions of one mode and corner each on the recovered database's SPEF. Its hold
+figure in shift mode at FF (6.6 ps) differs from signoff's (0.05 ps), which was not looked into.
+
 Own checks
 ----------
 
