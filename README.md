@@ -3,13 +3,13 @@
 loden-spmv is a blocked sparse matrix-vector multiply engine for a sparse-solver accelerator. It takes a matrix
 in blocked CSR form with 2x2 FP16 blocks and an FP16 vector segment from one HBM3E pseudo-channel's read stream,
 and returns the exact FP32 sum of every block row, rounded once to nearest even. It is one flat ASAP7 hard macro
-closed at 1.2 GHz, with eight 256x32 SRAMs holding the 4,096-entry x segment, a 16-entry gather window with an
+built for 1.2 GHz, with eight 256x32 SRAMs holding the 4,096-entry x segment, a 16-entry gather window with an
 oldest-first bank arbiter, three multiply lanes and a 93-bit carry-save accumulator for each half of the block
 row. Software controls it over AHB-Lite. The chip places 64 instances, one per pseudo-channel.
 
-This is release 1.0, built in run release-1 at commit 9c6f1c8. It is not signed off on one item: one setup
-endpoint misses by 2.2 ps at SS (below), so every `signoff run` of release-1 ends in SIGNOFF FAIL on that
-check alone.
+This is release 1.0, built in run release-1 at commit 9c6f1c8. It is not signed off on two items. One setup
+endpoint misses by 2.2 ps at SS, so every `signoff run` of release-1 ends in SIGNOFF FAIL on that check alone,
+and the Liberty models stand further from flat timing than the specification allows (below).
 
 ![recovered design of release-1, every standard cell coloured by unit](runs/release-1.png)
 
@@ -31,7 +31,7 @@ are on the south edge and the clock, reset and scan pins on the north.
 | size | about 50,000 placed cells | 67,702 placed cells at LANES = 3 | release-1, 9c6f1c8 |
 | routing | M2 to M7 signals, M8 and M9 power | 0 router and 0 DRC markers, LVS clean | release-1, 9c6f1c8 |
 | clock | port registers within 30 ps of the mean (plan), 41.65 ps (signoff) | **39.8 ps**; register skew 80 ps; tree pins at most 78.4 ps of slew at SS against 80 ps | release-1, 9c6f1c8 |
-| hold buffers | (closure item) | 2,444, of them 34 on shift paths (5,715 and 3,551 in clean-1) | release-1, 9c6f1c8 |
+| hold buffers | reported | 2,444, of them 34 on shift paths (5,715 and 3,551 in clean-1) | release-1, 9c6f1c8 |
 | power | reported | 77.86 mW at TT on the banded workload, 1.08 mW of it leakage; 4.98 W for 64 instances | release-1, 9c6f1c8 |
 | IR drop | 2.5% per rail | 1.20%, supplies ideal at the M9 pins | release-1, 9c6f1c8 |
 | Vt mix after recovery | >= 30% RVT, <= 32% SLVT | 47.8% RVT, 0.6% SLVT (4.1% RVT before) | release-1, 9c6f1c8 |
