@@ -51,7 +51,7 @@ Each configuration was run whole once with ``--record`` (``-j 7``, 13 and 14 min
     SIGNOFF FAIL loden_spmv (not signed off): 28 passed; failed: slack; not applicable: frozen, antenna, rebuilt, levels, record
     SIGNOFF FAIL loden_spmv_eco (not signed off): 28 passed; failed: slack; not applicable: antenna, rebuilt, levels, faults, record
     SIGNOFF FAIL loden_spmv (not signed off): 29 passed; failed: slack; not applicable: frozen, antenna, rebuilt, levels
-    «ECORELEASE»
+    SIGNOFF FAIL loden_spmv_eco (not signed off): 30 passed; failed: slack; not applicable: antenna, rebuilt, levels
 
 The first two lines are the recording runs and the last two the release runs. The one item that fails is the
 same in both designs::
@@ -61,7 +61,10 @@ same in both designs::
 
 (-2.2 ps after the recovery ECO). Every other check passed, among them the lock, the die-area goal (22,605 um2
 against at most 22,830), gatesim, equiv, crossings, electrical with the new 80 ps clock-path limit, DRC, LVS and
-the closed design's three faults.
+the planted faults: three of three in the closed design and, in the recovered design's release run, four of four
+(two swapped scan flops, a downsized clock buffer, the RVT cells put back to LVT and a LEF pin on the wrong
+layer), each caught by its own check with the line it names. The release runs also passed the record check
+(21 of 21 figures each within 2% of ``runs/signoff.csv``).
 
 .. list-table:: main figures (signoff report.json, func mode unless named)
    :header-rows: 1
@@ -268,4 +271,5 @@ What was not done
   and boundary paths must be closed on the netlist and SPEF. The Liberty check has no ``[[fault]]``, since a
   fault must pass on a clean copy first. It was seen to fail on a copy of clean-1's views with one arc slowed by
   40 ps, at a limit of 60 ps.
-- The closed design's configuration has no release-only faults. The recovered one's ran only in its release run.
+- The closed design's configuration has no release-only faults. The recovered one's ran only in its release run,
+  and passed there.

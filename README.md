@@ -45,7 +45,8 @@ leakage recovery ECO and the hand-off views, and ran `signoff` whole on both con
 `--record` and once with `--release`. On both designs every check passed but `slack` (antenna, rebuilt and levels
 have nothing to judge), among them the lock, the die-area goal, gatesim, equiv, crossings, power, IR, DRC, LVS,
 the electrical check with the 80 ps clock-path limit, 28 of 30 mutants caught, coverage of 99.3% of lines and
-98.0% of branches, and the closed design's three planted faults. The recovered design's `[frozen]` table held it
+98.0% of branches, the planted faults (three in the closed design, four at the recovered design's release) and
+the record check. The recovered design's `[frozen]` table held it
 to the closed one. Every own check passed on the recovered database except the Liberty check: the scan shift simulation, the four-state reset simulation, the
 floorplan check, the clock-tree measurement at every tree pin, the Vt count, the hand-off build and the LEF
 check.
