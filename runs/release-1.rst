@@ -152,7 +152,12 @@ The gate's clock pin sits 174 ps after the clk port at SS and the launching regi
 check loses 189 ps to the tree. The ICGx4's enable pin loads its NAND2x2 with 8.6 fF, which gives 82 ps of slew
 there and 68 ps of setup time. What we would try next, in order: drive each slot gate's enable with its own
 strong gate placed beside it, or keep the gate at ICGx2 and buffer its output, which cuts the enable's load;
-then a second round of the routed repair on freshly extracted wires, which this run did not have.
+then a second round of the routed repair on freshly extracted wires, which this run did not have. After the
+run we tried the cheapest fix on a scratch session of the recovered database with its SPEF at SS. Swapping the
+11 LVT and RVT cells of the failing paths to their SLVT twins, which keeps every footprint and wire, took the
+worst setup slack from -2.2 to +9.3 ps. Hold was not timed after that swap, and the swap is not part of the
+flow, so release-1 stands as recorded. A path-based SLVT pass in the recovery ECO, with a hold check, is the
+next step.
 
 The worst hold paths run from ``scan_in[7]`` to the first flop of chain 7, at +0.8 ps in the closed design and
 +0.05 ps in the recovered one. The port has 0 ps of minimum input delay, so its hold margin is the port buffer and wire alone. A
