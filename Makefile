@@ -22,6 +22,7 @@ help:
 	@echo "make handoff         the hand-off views of the recovered design, with a manifest (build/handoff)"
 	@echo "make reset-x         four-state reset simulation in Icarus"
 	@echo "make scan-shift      scan shift simulation through every chain of the stitched database"
+	@echo "make gate-enables    the worst enable path of every clock gate at SS (ROUTED=database with its SPEF beside it)"
 
 include flow/flow.mk
 include flow/backend.mk
@@ -79,6 +80,8 @@ signoff: flow-final eco-views
 	@$(call OWN_CHECK,reset_x,$(MAKE) reset-x)
 	@$(call OWN_CHECK,floorplan,$(MAKE) flow-check PLACED=$(ECO_DIR)/6_final.odb)
 	@$(call OWN_CHECK,clock_tree,$(MAKE) clock-tree ROUTED=$(ECO_DIR)/6_final.odb)
+	$(MAKE) gate-enables ROUTED=$(FLOW_DIR)/6_final.odb
+	$(MAKE) gate-enables ROUTED=$(ECO_DIR)/6_final.odb
 	$(MAKE) vt-mix VT_ARGS=--report-only
 	@$(call OWN_CHECK,vt_mix,$(MAKE) vt-mix ROUTED=$(ECO_DIR)/6_final.odb)
 	@$(call OWN_CHECK,liberty,$(MAKE) check-liberty)

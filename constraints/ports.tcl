@@ -36,13 +36,17 @@ set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram7_256x32]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram7_256x32]
 
 # Delays of a port group, counted from the mean clock arrival at the registers
+# The flow's hold repair sets ::port_hold_margin, so that every port path is built
+# with that much hold slack of its own and does not rest on its wires. Sign-off and
+# the flow's own timing read the budgets without it.
 proc set_port_budget {outside budget inputs outputs} {
+    set margin [expr {[info exists ::port_hold_margin] ? $::port_hold_margin : 0}]
     if {[llength $inputs]} {
-        set_input_delay {*}$outside -min 0 $inputs
+        set_input_delay {*}$outside -min [expr {-$margin}] $inputs
         set_input_delay {*}$outside -max $budget $inputs
     }
     if {[llength $outputs]} {
-        set_output_delay {*}$outside -min 0 $outputs
+        set_output_delay {*}$outside -min [expr {-$margin}] $outputs
         set_output_delay {*}$outside -max $budget $outputs
     }
 }

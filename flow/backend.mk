@@ -1,7 +1,7 @@
 # loden_spmv back end, from the clock tree to the hand-off views
 # Included after flow/flow.mk, or run as 'make -f flow/flow.mk -f flow/backend.mk flow-final'.
 
-.PHONY: flow-tree flow-stitch flow-cts flow-grt flow-drt flow-fix flow-final clock-tree vt-mix
+.PHONY: flow-tree flow-stitch flow-cts flow-grt flow-drt flow-fix flow-final clock-tree gate-enables vt-mix
 
 flow-tree: flow-place
 	$(STAMP) tree --inputs flow/tree.tcl $(OPENROAD_VIEWS) $(CONSTRAINTS) \
@@ -31,10 +31,9 @@ flow-drt: flow-grt
 	    --outputs $(FLOW_DIR)/route.odb -- openroad -exit flow/drt.tcl
 
 flow-fix: flow-drt
-	$(STAMP) fix --inputs flow/extract.tcl flow/fix.tcl $(OPENROAD_VIEWS) $(CONSTRAINTS) \
-	    --vars SDC NUM_CORES FLOW_HOME --tools openroad --after drt \
-	    --outputs $(FLOW_DIR)/6_final.odb -- \
-	    sh -c 'openroad -exit flow/extract.tcl && openroad -exit flow/fix.tcl'
+	$(STAMP) fix --inputs flow/fix.py flow/extract.tcl flow/timing.tcl flow/fix.tcl flow/fill.tcl $(OPENROAD_VIEWS) \
+	    $(CONSTRAINTS) constraints/shift.sdc --vars SDC NUM_CORES FLOW_HOME --tools openroad --after drt \
+	    --outputs $(FLOW_DIR)/6_final.odb -- $(PYTHON) flow/fix.py --dir $(FLOW_DIR)
 
 flow-final: flow-fix
 	$(STAMP) final --inputs flow/final.tcl flow/gds.py flow/units.py flow/picture.py $(OPENROAD_VIEWS) $(CONSTRAINTS) \
@@ -45,10 +44,14 @@ flow-final: flow-fix
 	    openroad -python -exit flow/units.py --odb $(FLOW_DIR)/6_final.odb --out $(FLOW_DIR)/units.json && \
 	    klayout -zz -r flow/picture.py -rd layout=$(FLOW_DIR)/6_final.def -rd units=$(FLOW_DIR)/units.json -rd out=$(FLOW_DIR)/layout.png'
 
-# Clock tree and Vt measurements on the routed database
+# Clock tree, clock gate enable and Vt measurements on the routed database
 ROUTED ?= $(FLOW_DIR)/6_final.odb
 clock-tree:
 	$(PYTHON) tests/flow/clock_tree.py --odb $(ROUTED) --spef $(ROUTED:.odb=.spef) --scratch $(dir $(ROUTED))clock_tree
+
+gate-enables:
+	$(PYTHON) flow/gate_enables.py --odb $(ROUTED) --spef $(ROUTED:.odb=.spef) --scratch $(dir $(ROUTED))gate_enables \
+	    --out $(dir $(ROUTED))reports/gate_enables_SS.txt
 
 vt-mix:
 	openroad -python -exit tests/flow/vt_mix.py --odb $(ROUTED) $(VT_ARGS)

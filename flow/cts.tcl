@@ -6,7 +6,9 @@ set_flow_parasitics
 set_flow_dont_use
 
 # Propagated clocks
+# Port paths are repaired for hold with 10 ps more than the budgets give.
 set ::clock_tree_built 1
+set ::port_hold_margin 10
 read_flow_constraints
 estimate_parasitics -placement
 

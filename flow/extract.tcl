@@ -1,7 +1,8 @@
-# Parasitics of the routed database, in a session of its own, since extraction drops
-# the router's patches from the database in memory
+# Parasitics of a routed database, in a session of its own, since extraction drops the
+# router's patches from the database in memory
 source flow/setup.tcl
-read_db $::env(OUT_DIR)/route.odb
+read_db $::env(ODB)
+set_flow_parasitics
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $::env(OUT_DIR)/route.spef
+write_spef $::env(SPEF)

@@ -1,20 +1,21 @@
-# Last setup and hold misses repaired on the routed database, fill and decap, and the final database
+# One round of setup and hold repair on the routed database, with the changed nets routed again
 source flow/setup.tcl
 read_timing_views {SS FF}
-read_db $::env(OUT_DIR)/route.odb
+read_db $::env(ODB)
 set_flow_parasitics
 set_flow_dont_use
 set ::clock_tree_built 1
+set ::port_hold_margin 10
 read_flow_constraints
 set block [ord::get_db_block]
 set report_dir $::env(OUT_DIR)/reports
 file mkdir $report_dir
 
 # Extracted parasitics
-# The routed wires, extracted in a session of their own, serve both corners. Nets that
-# the repair makes or changes are estimated by the resizer until the final extraction.
+# The kit has one set of extraction rules, so one SPEF serves both corners. Nets that
+# the repair makes or changes are estimated by the resizer until the next extraction.
 foreach corner {SS FF} {
-    read_spef -corner $corner $::env(OUT_DIR)/route.spef
+    read_spef -corner $corner $::env(SPEF)
 }
 proc report_slack {stage} {
     foreach {corner side check} {SS -max setup FF -min hold} {
@@ -42,9 +43,9 @@ foreach net [$block getNets] {
 # route, which this session does not have (RSZ-0074). scan_en is freed for hold, as in
 # the earlier stages, so that shift paths are repaired too.
 global_route -start_incremental
-repair_timing -setup -setup_margin 8 -repair_tns 100 -skip_buffering -skip_buffer_removal
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100 -skip_buffering -skip_buffer_removal
 unset_case_analysis [get_ports scan_en]
-repair_timing -hold -hold_margin 8 -repair_tns 100
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -repair_tns 100
 set_case_analysis 0 [get_ports scan_en]
 detailed_placement
 check_placement -verbose
@@ -93,22 +94,7 @@ set markers [regexp -all -line {^\s*violation type:} [read $handle]]
 close $handle
 puts "fix: $markers violations left by the router"
 
-# Fill and decap
-# Each row segment takes fill of its neighbours' Vt implant, so every flavour's
-# fillers and decaps are offered. They have no metal above the rails, so they go in
-# after routing.
-set fill_cells {}
-foreach flavour $flavours {
-    foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
-        lappend fill_cells ${cell}_ASAP7_75t_$flavour
-    }
-}
-filler_placement $fill_cells
-global_connect
-check_placement -verbose
-report_design_area
-
-write_db $::env(OUT_DIR)/6_final.odb
+write_db $::env(OUT)
 if {$markers > 0} {
     error "fix: $markers violations left by the router, see $report_dir/fix_drc.rpt"
 }

@@ -26,7 +26,7 @@ handoff: eco-views
 	cp $(ECO_DIR)/loden_spmv_SS.lib $(ECO_DIR)/loden_spmv_FF.lib $(HANDOFF_DIR)/
 	$(call handoff_sdc,func)
 	$(call handoff_sdc,shift)
-	$(HANDOFF_STAMP) vt --inputs flow/handoff_vt.py flow/handoff_timing.tcl tests/flow/vt_mix.py $(OPENROAD_VIEWS) \
+	$(HANDOFF_STAMP) vt --inputs flow/handoff_vt.py flow/timing.tcl tests/flow/vt_mix.py $(OPENROAD_VIEWS) \
 	    constraints/func.sdc constraints/shift.sdc $(wildcard constraints/*.tcl) $(FLOW_DIR)/6_final.odb \
 	    $(ECO_DIR)/6_final.odb $(ECO_DIR)/6_final.spef $(ECO_DIR)/eco_vt.rpt \
 	    --vars NUM_CORES FLOW_HOME --tools openroad --outputs $(HANDOFF_DIR)/loden_spmv_vt.rpt -- \

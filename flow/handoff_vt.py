@@ -66,9 +66,11 @@ def leakage(report):
 def timing(job):
     mode, corner = job
     threads = max(1, int(os.environ.get("NUM_CORES", "1")) // args.jobs)
-    text = openroad(["flow/handoff_timing.tcl"], {"SDC": MODES[mode], "CORNER": corner, "ECO_DIR": args.eco_dir,
-                                                  "NUM_CORES": str(threads)})
-    match = re.search(r"^handoff_timing setup (\S+) (\S+) hold (\S+) (\S+)$", text, re.M)
+    text = openroad(["flow/timing.tcl"], {"SDC": MODES[mode], "CORNER": corner,
+                                           "ODB": os.path.join(args.eco_dir, "6_final.odb"),
+                                           "SPEF": os.path.join(args.eco_dir, "6_final.spef"),
+                                           "NUM_CORES": str(threads)})
+    match = re.search(r"^timing setup (\S+) (\S+) hold (\S+) (\S+)$", text, re.M)
     if not match:
         fail(f"no slack read for {mode} at {corner}")
     try:

@@ -16,6 +16,72 @@ foreach inst [$block getInsts] {
     }
 }
 
+# Slot clock gates split by location
+# A slot's gate clocks about 90 registers through two levels of its own tree, so its
+# clock pin sat 190 ps ahead of the registers that launch its enable, which missed
+# setup by 2.5 ps at SS in release-1. A gate with at most 128 registers is split into
+# copies that each clock one leaf cluster, placed at the centre of its registers, so
+# that the tree builder reaches each copy later. The copies share the gate's enable
+# and test enable.
+proc split_by_location {loads groups} {
+    if {$groups <= 1} {
+        return [list $loads]
+    }
+    set xs [lmap load $loads {lindex $load 1}]
+    set ys [lmap load $loads {lindex $load 2}]
+    set wide [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set tall [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set sorted [lsort -integer -index [expr {$wide >= $tall ? 1 : 2}] $loads]
+    set first_groups [expr {$groups / 2}]
+    set first [expr {round(double([llength $loads]) * $first_groups / $groups)}]
+    return [concat [split_by_location [lrange $sorted 0 $first-1] $first_groups] \
+        [split_by_location [lrange $sorted $first end] [expr {$groups - $first_groups}]]]
+}
+
+set gate_master [[ord::get_db] findMaster ICGx4_ASAP7_75t_R]
+set copies 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne [$gate_master getName]} {
+        continue
+    }
+    set gated [[$inst findITerm GCLK] getNet]
+    set loads {}
+    foreach iterm [$gated getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend loads [list $iterm {*}[lrange [$iterm getAvgXY] 1 2]]
+        }
+    }
+    if {[llength $loads] > 128} {
+        continue
+    }
+    set index 0
+    foreach group [split_by_location $loads [expr {([llength $loads] + 15) / 16}]] {
+        if {$index == 0} {
+            set gate $inst
+        } else {
+            set gate [odb::dbInst_create $block $gate_master "[$inst getName]_$index"]
+            foreach pin {CLK ENA SE} {
+                [$gate findITerm $pin] connect [[$inst findITerm $pin] getNet]
+            }
+            set net [odb::dbNet_create $block "[$gated getName]_$index"]
+            $net setSigType CLOCK
+            [$gate findITerm GCLK] connect $net
+            foreach load $group {
+                set iterm [lindex $load 0]
+                $iterm disconnect
+                $iterm connect $net
+            }
+            incr copies
+        }
+        set x [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 1}]] / [llength $group]}]
+        set y [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 2}]] / [llength $group]}]
+        $gate setLocation [expr {int($x)}] [expr {int($y)}]
+        $gate setPlacementStatus PLACED
+        incr index
+    }
+}
+puts "tree: $copies clock gate copies added"
+
 # SRAM clock pins
 # The tree builder would give the SRAMs a macro tree of their own, clocked well ahead
 # of the registers, so their clock pins are taken off before the tree and fed from
@@ -89,6 +155,26 @@ foreach {net inst} [tree_buffer_nets $block] {
     }
 }
 puts "tree: $moved tree buffers moved to their loads"
+
+# Tree roots at the clock pins
+# Centred on its loads, the clk root sat behind 62 um of port wire, which the SDC's
+# BUFx4 driver brought to 78.4 ps of slew at SS. Each cell on a clock port's net is put
+# beside the pin instead, and drives that wire itself.
+foreach port {clk hclk} {
+    set bterm [$block findBTerm $port]
+    set box [$bterm getBBox]
+    set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set core [$block getCoreArea]
+    set x [expr {min(max($pin_x, [$core xMin] + 2 * $dbu), [$core xMax] - 4 * $dbu)}]
+    set y [expr {min(max($pin_y, [$core yMin] + 2 * $dbu), [$core yMax] - 2 * $dbu)}]
+    foreach iterm [[$bterm getNet] getITerms] {
+        set inst [$iterm getInst]
+        $inst setLocation [expr {int($x)}] [expr {int($y)}]
+        $inst setPlacementStatus PLACED
+        puts [format "tree: %s beside the %s pin" [$inst getName] $port]
+    }
+}
 detailed_placement
 
 # SRAM clock pins onto the register tree
@@ -157,12 +243,99 @@ foreach sram $srams {
 }
 detailed_placement
 
-# Tree drivers upsized
-# A tree buffer whose loads still see more than 70 ps at SS on estimated wires becomes
-# a BUFx16f, which leaves 10 ps of the clock-path transition limit for routing.
+# Gated branches balanced
+# The tree builder balances a gated branch only roughly. In release-1 the lane and
+# reduction registers arrived 30 to 45 ps ahead of the others at SS, and scan chain
+# ends among them put port registers 39.8 ps off the mean arrival. A gate whose
+# registers arrive more than 12 ps ahead of the ungated clk registers gets a buffer
+# ahead of its clock pin, one a round, until none does.
 set ::clock_tree_built 1
 read_flow_constraints
 estimate_parasitics -placement
+
+proc mean_arrival {iterms} {
+    set total 0.0
+    foreach iterm $iterms {
+        set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+        set total [expr {$total + [get_property $pin arrival_max_rise]}]
+    }
+    return [expr {$total / [llength $iterms]}]
+}
+
+proc gated_sinks {gate} {
+    set nets [list [[$gate findITerm GCLK] getNet]]
+    set sinks {}
+    while {[llength $nets]} {
+        set nets [lassign $nets net]
+        if {$net eq "NULL"} {
+            continue
+        }
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            if {[string match BUF* [[$inst getMaster] getName]]} {
+                lappend nets [[$inst findITerm Y] getNet]
+            } else {
+                lappend sinks $iterm
+            }
+        }
+    }
+    return $sinks
+}
+
+set ungated {}
+foreach {net driver} $leaves {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
+            lappend ungated $iterm
+        }
+    }
+}
+set reference [mean_arrival $ungated]
+set gates {}
+foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]] && [llength [gated_sinks $inst]]} {
+        lappend gates $inst
+    }
+}
+set delay_master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L]
+set added 0
+for {set round 0} {$round < 4} {incr round} {
+    set early_gates 0
+    foreach gate $gates {
+        set early [expr {$reference - [mean_arrival [gated_sinks $gate]]}]
+        if {$early <= 12} {
+            continue
+        }
+        set clock_pin [$gate findITerm CLK]
+        set buffer [odb::dbInst_create $block $delay_master clkdelay_$added]
+        set delayed [odb::dbNet_create $block clkdelay_net_$added]
+        $delayed setSigType CLOCK
+        [$buffer findITerm A] connect [$clock_pin getNet]
+        [$buffer findITerm Y] connect $delayed
+        $clock_pin disconnect
+        $clock_pin connect $delayed
+        $buffer setLocation {*}[$gate getLocation]
+        $buffer setPlacementStatus PLACED
+        incr added
+        incr early_gates
+    }
+    estimate_parasitics -placement
+    puts [format "tree: balance round %d, %d gates delayed, ungated registers at %.1f ps" $round $early_gates $reference]
+    if {$early_gates == 0} {
+        break
+    }
+}
+foreach gate $gates {
+    puts [format "tree: %s registers at %.1f ps" [$gate getName] [mean_arrival [gated_sinks $gate]]]
+}
+detailed_placement
+
+# Tree drivers upsized
+# A tree buffer whose loads still see more than 70 ps at SS on estimated wires becomes
+# a BUFx16f, which leaves 10 ps of the clock-path transition limit for routing.
 set strong [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L]
 set upsized 0
 foreach {net inst} [tree_buffer_nets $block] {

@@ -1,4 +1,4 @@
-"""Clock tree skew, insertion delay and slew at every pin of the tree, by mode and corner.
+"""Clock tree skew, insertion delay, port register skew and slew at every pin of the tree, by mode and corner.
 
 Each mode and corner is timed in an OpenROAD session of its own, as sign-off does.
 """
@@ -41,6 +41,29 @@ foreach name $names {
     set late [get_property $pin arrival_max_rise]
     set early [get_property $pin arrival_min_rise]
     puts $out [list $name $slew $late $early]
+}
+close $out
+
+# Registers on port paths: the capturing register of every input, the launching one of
+# every output, as this mode's constraints leave them
+set out [open %(ports)s w]
+set data_inputs [lmap port [all_inputs] {
+    if {[get_full_name $port] in {clk hclk}} continue
+    set port
+}]
+foreach path_end [find_timing_paths -from $data_inputs -path_delay max -group_path_count 1000000 \
+        -endpoint_path_count 1] {
+    set pin [$path_end pin]
+    if {![$pin is_top_level_port]} {
+        puts $out [get_full_name [get_pins [get_full_name [get_cells -of_objects $pin]]/CLK]]
+    }
+}
+foreach path_end [find_timing_paths -to [all_outputs] -path_delay max -group_path_count 1000000 \
+        -endpoint_path_count 1] {
+    set pin [lindex [[$path_end path] pins] 0]
+    if {![$pin is_top_level_port]} {
+        puts $out [get_full_name $pin]
+    }
 }
 close $out
 """
@@ -110,10 +133,11 @@ def sdc_slew_limit(sdc, seen=None):
 
 def measure(args, mode, corner, pin_file, scratch):
     values = os.path.join(scratch, f"{mode}_{corner}.txt")
+    ports = os.path.join(scratch, f"{mode}_{corner}_ports.txt")
     script = os.path.join(scratch, f"{mode}_{corner}.tcl")
     with open(script, "w") as handle:
         handle.write(SESSION % {"corner": corner, "odb": args.odb, "sdc": MODES[mode], "spef": args.spef or "",
-                                "pins": pin_file, "values": values})
+                                "pins": pin_file, "values": values, "ports": ports})
     environment = dict(os.environ, NUM_CORES="1")
     run = subprocess.run(["openroad", "-exit", "-no_init", script], capture_output=True, text=True,
                          env=environment)
@@ -124,8 +148,19 @@ def measure(args, mode, corner, pin_file, scratch):
     with open(values) as handle:
         for line in handle:
             name, slew, late, early = line.rsplit(" ", 3)
-            table[name.strip("{}")] = (number(slew), number(late), number(early))
-    return table
+            table[plain(name.strip("{}"))] = (number(slew), number(late), number(early))
+    if not os.path.exists(ports):
+        raise RuntimeError(f"{mode} {corner}: no port registers written")
+    with open(ports) as handle:
+        port_registers = {plain(line.strip()) for line in handle if line.strip()}
+    if not port_registers:
+        raise RuntimeError(f"{mode} {corner}: no register on a port path")
+    return table, port_registers
+
+
+def plain(name):
+    """A pin name as the timer prints it, without the database's escapes."""
+    return name.replace("\\", "")
 
 
 def number(text):
@@ -140,6 +175,8 @@ def main():
     parser.add_argument("--odb", required=True)
     parser.add_argument("--spef", help="extracted parasitics; without them wires are estimated from placement")
     parser.add_argument("--limit", type=float, help="slew limit in ps, in place of the SDC's")
+    parser.add_argument("--port-skew", type=float, default=30.0,
+                        help="ps, the planned distance of a port register from the mean arrival")
     parser.add_argument("--modes", nargs="*", default=list(MODES))
     parser.add_argument("--corners", nargs="*", default=list(CORNERS))
     parser.add_argument("--jobs", type=int, default=3)
@@ -170,22 +207,36 @@ def main():
     except RuntimeError as error:
         sys.exit(f"clock_tree: {error}")
 
+    for tree in trees.values():
+        tree["pins"] = [plain(name) for name in tree["pins"]]
+        tree["sinks"] = [plain(name) for name in tree["sinks"]]
     failed = False
     print(f"{'mode':6s} {'corner':6s} {'clock':5s} {'sinks':>6s} {'insertion min/mean/max':>22s} {'skew':>6s} "
-          f"{'sink slew':>9s} {'max slew':>9s} {'limit':>6s}  worst slew pin")
-    for (mode, corner), table in tables.items():
+          f"{'port':>5s} {'sink slew':>9s} {'max slew':>9s} {'limit':>6s}  worst slew pin")
+    port_rows = []
+    for (mode, corner), (table, port_registers) in tables.items():
         limit = args.limit if args.limit is not None else sdc_slew_limit(MODES[mode])
         for clock, tree in trees.items():
             missing = [name for name in tree["pins"] if name not in table]
             if missing:
                 sys.exit(f"clock_tree: {mode} {corner}: no values for {len(missing)} pins, such as {missing[0]}")
-            # OpenSTA passes no rising edge through a clock gate whose SE is held at 1, so in
-            # shift mode the gated registers have no arrival. Their slews are still checked.
-            late = [table[name][1] for name in tree["sinks"] if abs(table[name][1]) != float("inf")]
-            unclocked = len(tree["sinks"]) - len(late)
-            if not late:
-                sys.exit(f"clock_tree: {mode} {corner} {clock}: no sink has a clock arrival")
+            unclocked = [name for name in tree["sinks"] if not abs(table[name][1]) < float("inf")
+                         or not abs(table[name][2]) < float("inf")]
+            if unclocked:
+                sys.exit(f"clock_tree: {mode} {corner} {clock}: {len(unclocked)} sinks without a clock arrival, "
+                         f"such as {unclocked[0]}")
+            late = [table[name][1] for name in tree["sinks"]]
             skew = max(late) - min(late)
+
+            # Port registers against the mean arrival, each taken midway between early and late
+            middle = {name: (table[name][1] + table[name][2]) / 2 for name in tree["sinks"]}
+            mean = sum(middle.values()) / len(middle)
+            ports = [name for name in tree["sinks"] if name in port_registers]
+            if not ports:
+                sys.exit(f"clock_tree: {mode} {corner} {clock}: no port register among the sinks")
+            farthest = max(ports, key=lambda name: abs(middle[name] - mean))
+            port_skew = abs(middle[farthest] - mean)
+            port_rows.append((mode, corner, clock, len(ports), mean, port_skew, farthest))
 
             # A slew that is zero, infinite or not a number means the pin was not timed, so it fails.
             unread = [name for name in tree["pins"] if not 0 < table[name][0] < float("inf")]
@@ -200,13 +251,17 @@ def main():
             limit_text = f"{limit:6.1f}" if limit is not None else "  none"
             print(f"{mode:6s} {corner:6s} {clock:5s} {len(tree['sinks']):6d} "
                   f"{min(late):6.1f} {sum(late) / len(late):6.1f} {max(late):6.1f}  {skew:6.1f} "
-                  f"{sink_slew:9.1f} {slew:9.1f} {limit_text}  {worst}")
-            if unclocked:
-                print(f"clock_tree: {mode} {corner} {clock}: {unclocked} sinks without a clock arrival, "
-                      f"left out of insertion and skew")
+                  f"{port_skew:5.1f} {sink_slew:9.1f} {slew:9.1f} {limit_text}  {worst}")
             if over:
                 failed = True
                 print(f"clock_tree: {mode} {corner} {clock}: {len(over)} pins over {limit:.1f} ps")
+    print(f"\nPort registers against the mean arrival (midway between early and late), at most {args.port_skew:.1f} ps")
+    print(f"{'mode':6s} {'corner':6s} {'clock':5s} {'ports':>5s} {'mean':>6s} {'skew':>6s}  farthest")
+    for mode, corner, clock, count, mean, port_skew, farthest in port_rows:
+        print(f"{mode:6s} {corner:6s} {clock:5s} {count:5d} {mean:6.1f} {port_skew:6.1f}  {farthest}")
+        if port_skew > args.port_skew:
+            failed = True
+            print(f"clock_tree: {mode} {corner} {clock}: {farthest} is {port_skew:.1f} ps from the mean arrival")
     if failed:
         sys.exit(1)
     print("clock_tree: " + ("every slew within the limit" if any(
