@@ -24,8 +24,10 @@ eco-final: flow-eco
 	    openroad -python -exit flow/units.py --odb $(ECO_DIR)/6_final.odb --out $(ECO_DIR)/units.json && \
 	    klayout -zz -r flow/picture.py -rd layout=$(ECO_DIR)/6_final.def -rd units=$(ECO_DIR)/units.json -rd out=$(ECO_DIR)/layout.png'
 
+# Late and early Liberty models at SS and FF
+ECO_LIBERTY = $(foreach corner,SS FF,$(foreach delays,late early,$(ECO_DIR)/loden_spmv_$(corner)_$(delays).lib))
+
 eco-views: eco-final
-	$(ECO_STAMP) views --inputs flow/views.tcl $(OPENROAD_VIEWS) $(CONSTRAINTS) \
-	    --vars SDC NUM_CORES FLOW_HOME --tools openroad --after final \
-	    --outputs $(ECO_DIR)/loden_spmv_SS.lib $(ECO_DIR)/loden_spmv_FF.lib -- \
-	    env OUT_DIR=$(ECO_DIR) sh -c 'CORNER=SS openroad -exit flow/views.tcl && CORNER=FF openroad -exit flow/views.tcl'
+	$(ECO_STAMP) views --inputs flow/views.tcl flow/views_liberty.py $(OPENROAD_VIEWS) $(CONSTRAINTS) \
+	    --vars SDC NUM_CORES FLOW_HOME --tools openroad --after final --outputs $(ECO_LIBERTY) -- \
+	    env OUT_DIR=$(ECO_DIR) PYTHON=$(PYTHON) sh -c 'CORNER=SS openroad -exit flow/views.tcl && CORNER=FF openroad -exit flow/views.tcl'

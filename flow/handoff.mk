@@ -5,7 +5,7 @@ HANDOFF_DIR ?= build/handoff
 HANDOFF_JOBS ?= 3
 HANDOFF_STAMP = $(PYTHON) flow/stamp.py --dir $(HANDOFF_DIR)
 HANDOFF_VIEWS = loden_spmv.gds loden_spmv.lef loden_spmv.v loden_spmv.spef loden_spmv_func.sdc loden_spmv_shift.sdc \
-    loden_spmv_SS.lib loden_spmv_FF.lib loden_spmv_vt.rpt
+    loden_spmv_SS_late.lib loden_spmv_SS_early.lib loden_spmv_FF_late.lib loden_spmv_FF_early.lib loden_spmv_vt.rpt
 
 .PHONY: handoff check-liberty check-lef
 
@@ -23,7 +23,7 @@ handoff: eco-views
 	cp $(ECO_DIR)/loden_spmv.lef $(HANDOFF_DIR)/loden_spmv.lef
 	cp $(ECO_DIR)/6_final.v $(HANDOFF_DIR)/loden_spmv.v
 	cp $(ECO_DIR)/6_final.spef $(HANDOFF_DIR)/loden_spmv.spef
-	cp $(ECO_DIR)/loden_spmv_SS.lib $(ECO_DIR)/loden_spmv_FF.lib $(HANDOFF_DIR)/
+	cp $(ECO_LIBERTY) $(HANDOFF_DIR)/
 	$(call handoff_sdc,func)
 	$(call handoff_sdc,shift)
 	$(HANDOFF_STAMP) vt --inputs flow/handoff_vt.py flow/timing.tcl tests/flow/vt_mix.py $(OPENROAD_VIEWS) \

@@ -47,3 +47,13 @@ command = "make check-lef"
 says = "pin s_axis_tready has shapes"
 needs = ["build/handoff/loden_spmv.lef", "build/eco/6_final.odb"]
 release = true
+
+[[fault]]
+name = "early_model_optimistic"
+build = "python3 tests/faults/handoff_views.py slow-arc --lib build/handoff/loden_spmv_SS_early.lib"
+command = "make check-liberty"
+says = "SS s_axis_tready early arrival"
+needs = ["build/handoff/loden_spmv.v", "build/handoff/loden_spmv.spef", "build/handoff/loden_spmv.lef",
+    "build/handoff/loden_spmv_SS_late.lib", "build/handoff/loden_spmv_SS_early.lib",
+    "build/handoff/loden_spmv_FF_late.lib", "build/handoff/loden_spmv_FF_early.lib"]
+release = true

@@ -1,4 +1,4 @@
-"""Boundary timing through the Liberty models against the routed netlist, at SS and FF."""
+"""Boundary timing through the late and early Liberty models against the routed netlist, at SS and FF."""
 
 import argparse
 import os
@@ -8,7 +8,7 @@ import sys
 from concurrent.futures import ThreadPoolExecutor
 
 CORNERS = ("SS", "FF")
-VIEWS = ("flat", "model")
+VIEWS = ("flat", "late", "early")
 
 # Port groups as the constraints name them, by the ports' names
 GROUPS = (
@@ -20,6 +20,11 @@ GROUPS = (
 
 # Values of each port direction, in the order the session writes them
 MEASURES = {"input": ("setup slack", "hold slack"), "output": ("late arrival", "early arrival")}
+
+# Each measure is judged on the model that serves its check, and the model must not be on the
+# optimistic side of flat timing: a slack no larger, a late arrival no earlier, an early one no later.
+SERVED_BY = {"setup slack": "late", "late arrival": "late", "hold slack": "early", "early arrival": "early"}
+SAFE_SIGN = {"setup slack": -1, "hold slack": -1, "late arrival": +1, "early arrival": -1}
 
 # Every group has a path of each kind, so a kind with no value at all means a broken session.
 EXPECTED = [(group, measure) for group, _ in GROUPS for direction in ("input", "output")
@@ -47,7 +52,8 @@ def group_of(port):
 
 # Wrapper top with the block as one cell
 netlist = os.path.join(args.handoff, "loden_spmv.v")
-for name in ("loden_spmv.v", "loden_spmv.spef", "loden_spmv.lef") + tuple(f"loden_spmv_{c}.lib" for c in CORNERS):
+models = tuple(f"loden_spmv_{corner}_{kind}.lib" for corner in CORNERS for kind in VIEWS[1:])
+for name in ("loden_spmv.v", "loden_spmv.spef", "loden_spmv.lef") + models:
     if not os.path.isfile(os.path.join(args.handoff, name)):
         fail(f"{args.handoff}/{name} is missing")
 with open(netlist) as handle:
@@ -112,9 +118,11 @@ for _, width, name in ports:
     expected_ports |= {f"{name}[{bit}]" for bit in range(min(high, low), max(high, low) + 1)}
 misses = []
 for corner in CORNERS:
-    flat, model = timing["flat", corner], timing["model", corner]
-    if set(flat) != set(model):
-        fail(f"{corner}: the views time different ports: {' '.join(sorted(set(flat) ^ set(model)))}")
+    flat = timing["flat", corner]
+    for kind in VIEWS[1:]:
+        if set(flat) != set(timing[kind, corner]):
+            fail(f"{corner}: the netlist and the {kind} model time different ports: "
+                 f"{' '.join(sorted(set(flat) ^ set(timing[kind, corner])))}")
     for name in expected_ports - {"clk", "hclk"}:
         if name not in flat:
             fail(f"{corner}: port {name} was not timed")
@@ -123,10 +131,13 @@ for corner in CORNERS:
     rows = {}
     for port in sorted(flat):
         direction, flat_values = flat[port]
-        model_direction, model_values = model[port]
-        if direction != model_direction:
-            fail(f"{corner}: {port} is an {direction} in the netlist and an {model_direction} in the model")
-        for measure, flat_value, model_value in zip(MEASURES[direction], flat_values, model_values):
+        for index, measure in enumerate(MEASURES[direction]):
+            kind = SERVED_BY[measure]
+            model_direction, model_values = timing[kind, corner][port]
+            if direction != model_direction:
+                fail(f"{corner}: {port} is an {direction} in the netlist and an {model_direction} "
+                     f"in the {kind} model")
+            flat_value, model_value = flat_values[index], model_values[index]
             row = rows.setdefault((group_of(port), measure), {"ports": 0, "no path": 0, "flat": [], "model": [],
                                                                "worst": (0.0, "")})
             if flat_value is None and model_value is None:
@@ -134,7 +145,7 @@ for corner in CORNERS:
                 continue
             if flat_value is None or model_value is None:
                 misses.append((float("inf"), f"{corner} {port} {measure}: a path in one view only "
-                                             f"(flat {flat_value}, model {model_value})"))
+                                             f"(flat {flat_value}, {kind} model {model_value})"))
                 continue
             difference = model_value - flat_value
             row["ports"] += 1
@@ -143,12 +154,17 @@ for corner in CORNERS:
             if abs(difference) >= abs(row["worst"][0]):
                 row["worst"] = (difference, port)
             if abs(difference) > args.limit:
-                misses.append((abs(difference), f"{corner} {port} {measure}: flat {flat_value:.1f}, "
-                                                f"model {model_value:.1f}, difference {difference:+.1f} ps"))
+                misses.append((abs(difference), f"{corner} {port} {measure}: flat {flat_value:.2f}, "
+                                                f"{kind} model {model_value:.2f}, difference {difference:+.2f} ps, "
+                                                f"over the limit"))
+            elif difference * SAFE_SIGN[measure] < 0:
+                misses.append((abs(difference), f"{corner} {port} {measure}: flat {flat_value:.2f}, "
+                                                f"{kind} model {model_value:.2f}, difference {difference:+.2f} ps, "
+                                                f"optimistic"))
 
-    print(f"\n{corner}: flat netlist with SPEF against the Liberty model, port delays from the clock pin "
+    print(f"\n{corner}: flat netlist with SPEF against the Liberty models, port delays from the clock pin "
           f"(ps, difference is model minus flat)")
-    print(f"{'group':11s} {'measure':14s} {'ports':>5s} {'no path':>7s} {'flat':>8s} {'model':>8s} "
+    print(f"{'group':11s} {'measure':14s} {'model':5s} {'ports':>5s} {'no path':>7s} {'flat':>8s} {'model':>8s} "
           f"{'largest difference':>19s}  port")
     for group, measure in EXPECTED:
         row = rows.get((group, measure))
@@ -156,8 +172,8 @@ for corner in CORNERS:
             fail(f"{corner}: no {measure} read for the {group} ports")
         pick = max if measure == "late arrival" else min
         difference, port = row["worst"]
-        print(f"{group:11s} {measure:14s} {row['ports']:5d} {row['no path']:7d} {pick(row['flat']):8.1f} "
-              f"{pick(row['model']):8.1f} {difference:+19.1f}  {port}")
+        print(f"{group:11s} {measure:14s} {SERVED_BY[measure]:5s} {row['ports']:5d} {row['no path']:7d} "
+              f"{pick(row['flat']):8.1f} {pick(row['model']):8.1f} {difference:+19.1f}  {port}")
 
 # Largest differences first
 print()
@@ -167,6 +183,6 @@ if len(misses) > 20:
     print(f"check_liberty: and {len(misses) - 20} more")
 if misses:
     print(f"check_liberty: FAIL: {len(misses)} {'difference' if len(misses) == 1 else 'differences'} "
-          f"over the limit of {args.limit:g} ps")
+          f"over the limit of {args.limit:g} ps or on the optimistic side")
     sys.exit(1)
-print(f"check_liberty: pass, every difference within {args.limit:g} ps")
+print(f"check_liberty: pass, every difference within {args.limit:g} ps and on the safe side")

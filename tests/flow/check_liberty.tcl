@@ -1,4 +1,4 @@
-# Boundary timing at one corner, on the routed netlist or through the Liberty model
+# Boundary timing at one corner, on the routed netlist or through the late or early Liberty model
 source flow/setup.tcl
 set corner $::env(CORNER)
 set handoff_dir $::env(HANDOFF_DIR)
@@ -10,7 +10,8 @@ if {$::env(VIEW) eq "flat"} {
     link_design loden_spmv
     read_spef $handoff_dir/loden_spmv.spef
 } else {
-    read_liberty -corner $corner $handoff_dir/loden_spmv_$corner.lib
+    set library loden_spmv_${corner}_$::env(VIEW)
+    read_liberty -corner $corner $handoff_dir/$library.lib
     read_lef $handoff_dir/loden_spmv.lef
     read_verilog $::env(WRAPPER)
     link_design loden_spmv_boundary
@@ -31,7 +32,7 @@ set_max_delay [get_property [get_clocks clk] period] -from [get_ports rst_n]
 
 # The model's arcs were written with the derates in force, so they are not applied twice.
 if {$::env(VIEW) ne "flat"} {
-    set model [get_lib_cells loden_spmv_$corner/loden_spmv]
+    set model [get_lib_cells $library/loden_spmv]
     set_timing_derate -early -cell_delay 1.0 $model
     set_timing_derate -late -cell_delay 1.0 $model
 }
