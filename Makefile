@@ -10,7 +10,7 @@ SIGNOFF_DIR = build/signoff
 .PHONY: help ci model cases cases-check bench function early check-floorplan signoff clean
 
 help:
-	@echo "make ci              what CI runs: model, cases, bench, mutants and coverage, flow to global placement, early sign-off, floorplan check"
+	@echo "make ci              what CI runs: model, cases, reset and clock gate simulations, bench, mutants and coverage, flow to global placement, early sign-off, floorplan check"
 	@echo "make model           reference model self-test and cycle-model throughput"
 	@echo "make cases           regenerate tests/cases from the reference model"
 	@echo "make bench           signoff lock, design and bench checks"
@@ -21,6 +21,7 @@ help:
 	@echo "make signoff         everything from a clean checkout, then signoff, the hand-off views and the project's own checks"
 	@echo "make handoff         the hand-off views of the recovered design, with a manifest (build/handoff)"
 	@echo "make reset-x         four-state reset simulation in Icarus"
+	@echo "make clock-gates     every clock gate quiet with its enable low, running under scan_en, on the bench's runs"
 	@echo "make scan-shift      scan shift simulation through every chain of the stitched database"
 	@echo "make gate-enables    the worst enable path of every clock gate at SS (ROUTED=database with its SPEF beside it)"
 
@@ -60,6 +61,7 @@ ci:
 	$(PYTHON) model/test_model.py
 	$(MAKE) cases-check
 	$(MAKE) reset-x
+	$(MAKE) clock-gates
 	$(MAKE) function
 	$(MAKE) early
 	$(MAKE) check-floorplan
@@ -78,6 +80,7 @@ signoff: flow-final eco-views
 	signoff run $(ECO_CONFIG) -j $(JOBS) $(SIGNOFF_ARGS) --out $(SIGNOFF_DIR)/loden_spmv_eco || echo signoff_eco >> $(FAILED)
 	@$(call OWN_CHECK,scan_shift,$(MAKE) scan-shift SCAN_ODB=$(ECO_DIR)/6_final.odb)
 	@$(call OWN_CHECK,reset_x,$(MAKE) reset-x)
+	@$(call OWN_CHECK,clock_gates,$(MAKE) clock-gates)
 	@$(call OWN_CHECK,floorplan,$(MAKE) flow-check PLACED=$(ECO_DIR)/6_final.odb)
 	@$(call OWN_CHECK,clock_tree,$(MAKE) clock-tree ROUTED=$(ECO_DIR)/6_final.odb)
 	$(MAKE) gate-enables ROUTED=$(FLOW_DIR)/6_final.odb

@@ -16,6 +16,12 @@ command = "make reset-x"
 says = "m_axis_tlast unknown in"
 
 [[fault]]
+name = "inverted_test_enable"
+patch = "tests/faults/inverted_test_enable.patch"
+command = "make clock-gates"
+says = "gated clock rose while its enable and scan_en were low"
+
+[[fault]]
 name = "flipped_sram"
 build = "openroad -python -exit tests/faults/plant.py flip-sram --odb build/flow/gplace.odb"
 command = "make flow-check PLACED=build/flow/gplace.odb"

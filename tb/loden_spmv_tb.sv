@@ -802,6 +802,21 @@ module loden_spmv_tb;
     engine_reset_end();
   endtask
 
+  // both resets for the shortest rst_n, rst_n released up to lag_ps after hresetn
+  task automatic both_resets(int lag_ps);
+    engine_reset_begin();
+    hresetn = 1'b0;
+    fork
+      clk_wait(16);
+      hclk_wait(8);
+    join
+    hresetn_release = 1'b1;
+    @(posedge hclk);
+    #0.001;
+    if (lag_ps > 0) #(real'(below(lag_ps)) / 1000.0);
+    engine_reset_end();
+  endtask
+
   // shortest hresetn: 4 hclk cycles, asserted and released after hclk edges, optionally with
   // a write of CTRL in the first cycle after release, read back
   task automatic register_reset(bit write_first = 1'b0, logic [31:0] value = 32'h1);
@@ -1071,17 +1086,7 @@ module loden_spmv_tb;
       queue_passes(7 + round * 2, 3);
       clk_wait(30 + below(300));
       #(real'(below(1667)) / 1000.0);
-      engine_reset_begin();
-      hresetn = 1'b0;
-      fork
-        clk_wait(16);
-        hclk_wait(8);
-      join
-      hresetn_release = 1'b1;
-      @(posedge hclk);
-      #0.001;
-      #(real'(below(400)) / 1000.0);
-      engine_reset_end();
+      both_resets(400);
       reg_expect(CTRL, 0, 32'h3, "CTRL after both resets");
       reg_expect(PASS_LO, 0, '1, "PASS after both resets");
       expect_tready_low(20, "ENABLE low after both resets");
@@ -1163,6 +1168,9 @@ module loden_spmv_tb;
       string what = $sformatf("CLEAR %0d hclk cycles before hresetn", delay);
       longint old_passes;
       longint old_blocks;
+      logic [31:0] data;
+      logic [31:0] shown;
+      bit stale;
       queue_passes(delay, 1);
       wait_idle(what);
       hclk_wait(34);
@@ -1182,6 +1190,23 @@ module loden_spmv_tb;
         continue;
       end
       register_reset();
+
+      // The clk side may still carry out the clear that hresetn cut, and a snapshot from before the reset then
+      // holds the old counts. It must not be shown, so with the engine idle PASS reads 0 until the first
+      // snapshot after the reset, and that value from then on.
+      for (int i = 0; i < 40; i++) ahb_push(1'b0, PASS_LO, 'x);
+      ahb_wait();
+      shown = 0;
+      stale = 1'b0;
+      for (int i = 0; i < 40; i++) begin
+        data = ahb_read_data.pop_front();
+        if (!stale && (data !== shown && shown !== 0 || data !== 0 && data !== old_passes[31:0])) begin
+          fail($sformatf("%s: PASS read %0d in read %0d after hresetn, after %0d (0 or %0d expected)", what, data,
+                         i, shown, old_passes));
+          stale = 1'b1;
+        end
+        if (data !== 0) shown = data;
+      end
       reg_expect(STATUS, 0, CLEAR_PENDING, {what, ": CLEAR_PENDING after hresetn"});
       reg_write(CTRL, 32'h1);
       zero_expected();
@@ -1417,6 +1442,23 @@ module loden_spmv_tb;
     ahb_decoys = 1'b0;
   endtask
 
+  // scan_en high with both clocks running while the engine is idle, so that only the test enable opens the
+  // clock gates, which tests/sim/clock_gates.sv watches. A netlist's scan flops then hold shifted data, so both
+  // resets follow at their minimum length.
+  task automatic scan_phase();
+    clk_wait(8);
+    source_delay();
+    scan_en <= 1'b1;
+    clk_wait(16);
+    source_delay();
+    scan_en <= 1'b0;
+    clk_wait(2);
+
+    @(posedge hclk);
+    source_delay();
+    both_resets(0);
+  endtask
+
   // watchdog
   initial begin : watchdog
     #100000;
@@ -1446,6 +1488,7 @@ module loden_spmv_tb;
         ahb_checks = 1'b1;
       end
     join
+    if (test_name == "registers") scan_phase();
     clk_wait(2);
     monitors_on = 1'b1;
 
