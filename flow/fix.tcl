@@ -47,7 +47,24 @@ repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100 -skip_bu
 unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -repair_tns 100
 set_case_analysis 0 [get_ports scan_en]
+
+# Legal placement of the new and resized cells
+# Every other cell is locked meanwhile, so that the legalizer does not push routed cells
+# aside. With neighbours moved, a trial sent 1,484 nets back to the router, which then
+# found no access to an untouched pin (DRT-1231).
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before_cells $name]
+        && [lindex [dict get $before_cells $name] 0] eq [[$inst getMaster] getName]} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
 detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
 check_placement -verbose
 report_slack fix-repaired
 
@@ -86,9 +103,27 @@ dict for {name net} $changed_nets {
 puts "fix: [dict size $changed_nets] nets to route again"
 
 # Routing of the changed nets
+# Where the router finds no access to a pin of a net that was not changed (DRT-1231), that
+# net's wire is taken up too and the route is run again.
 global_route -end_incremental
 set_routing_layers -signal M2-M7 -clock M4-M7
-detailed_route -output_drc $report_dir/fix_drc.rpt -droute_end_iter 64 -verbose 1
+for {set attempt 1} {1} {incr attempt} {
+    utl::teeStringBegin
+    set failed [catch {detailed_route -output_drc $report_dir/fix_drc.rpt -droute_end_iter 64 -verbose 1} message]
+    set log [utl::teeStringEnd]
+    if {!$failed} {
+        break
+    }
+    if {$attempt == 3 || ![regexp {DRT-1231\] Pin (\S+) does not have access point} $log -> pin]} {
+        error $message
+    }
+    set iterm [$block findITerm $pin]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || [[$iterm getNet] getWire] eq "NULL"} {
+        error "fix: no routed net at $pin, after $message"
+    }
+    odb::dbWire_destroy [[$iterm getNet] getWire]
+    puts "fix: no access to $pin, its net [[$iterm getNet] getName] is routed again"
+}
 set handle [open $report_dir/fix_drc.rpt]
 set markers [regexp -all -line {^\s*violation type:} [read $handle]]
 close $handle
