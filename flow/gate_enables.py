@@ -72,6 +72,7 @@ lines = [f"Enable paths of {len(rows)} clock gates at {args.corner}, {args.odb} 
          f"{'gate':44s} {'cell':18s} {'regs':>5s} {'gate clk':>9s} {'launch clk':>10s} {'levels':>6s} {'slack':>7s}  startpoint"]
 for gate, cell, registers, gate_clock, launch, levels, slack, start in sorted(rows, key=lambda row: row[6]):
     lines.append(f"{gate:44s} {cell:18s} {registers:5d} {gate_clock:9.1f} {launch:10.1f} {levels:6d} {slack:7.1f}  {start}")
+os.makedirs(os.path.dirname(os.path.abspath(args.out)), exist_ok=True)
 with open(args.out, "w") as handle:
     handle.write("\n".join(lines) + "\n")
 print("\n".join(lines))
