@@ -11,8 +11,10 @@ from concurrent.futures import ThreadPoolExecutor
 parser = argparse.ArgumentParser()
 parser.add_argument("--dir", required=True, help="flow folder with route.odb")
 parser.add_argument("--rounds", type=int, default=3)
-parser.add_argument("--setup-margin", type=float, default=5.0, help="ps, at SS")
-parser.add_argument("--hold-margin", type=float, default=5.0, help="ps, at FF")
+parser.add_argument("--setup-margin", type=float, default=2.0, help="ps at SS that ends the rounds")
+parser.add_argument("--hold-margin", type=float, default=2.0, help="ps at FF that ends the rounds")
+parser.add_argument("--repair-setup-margin", type=float, default=10.0, help="ps, asked of the repair")
+parser.add_argument("--repair-hold-margin", type=float, default=8.0, help="ps, asked of the repair")
 args = parser.parse_args()
 
 # Setup at SS in the functional mode, hold at FF in both modes
@@ -72,7 +74,7 @@ for round_number in range(1, args.rounds + 2):
     # Repair round
     repaired = os.path.join(args.dir, f"fix{round_number}.odb")
     text = openroad("flow/fix.tcl", f"{stem}_repair.log", ODB=odb, SPEF=spef, OUT=repaired,
-                    SETUP_MARGIN=str(args.setup_margin + 3), HOLD_MARGIN=str(args.hold_margin + 3))
+                    SETUP_MARGIN=str(args.repair_setup_margin), HOLD_MARGIN=str(args.repair_hold_margin))
     for line in re.findall(r"^fix[:-].*$", text, re.M):
         print(f"fix: round {round_number}: {line}", flush=True)
     odb = repaired

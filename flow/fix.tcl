@@ -1,4 +1,4 @@
-# One round of setup and hold repair on the routed database, with the changed nets routed again
+# One round of setup and hold repair on the routed database, which is then routed again
 source flow/setup.tcl
 read_timing_views {SS FF}
 read_db $::env(ODB)
@@ -38,20 +38,18 @@ foreach net [$block getNets] {
 
 # Repair
 # With both corners in one session this reads about 3 ps of setup and 1 ps of hold
-# better than sign-off's sessions of one corner, so the margins are 8 ps. Setup repair
-# only resizes, swaps pins and clones, because rebuffering a routed net needs its global
-# route, which this session does not have (RSZ-0074). scan_en is freed for hold, as in
-# the earlier stages, so that shift paths are repaired too.
-global_route -start_incremental
+# better than sign-off's sessions of one corner, so it is asked for more than the rounds
+# need. Setup repair only resizes, swaps pins and clones, because rebuffering a routed net
+# needs its global route, which this session does not have (RSZ-0074). scan_en is freed
+# for hold, as in the earlier stages, so that shift paths are repaired too.
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100 -skip_buffering -skip_buffer_removal
 unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -repair_tns 100
 set_case_analysis 0 [get_ports scan_en]
 
 # Legal placement of the new and resized cells
-# Every other cell is locked meanwhile, so that the legalizer does not push routed cells
-# aside. With neighbours moved, a trial sent 1,484 nets back to the router, which then
-# found no access to an untouched pin (DRT-1231).
+# Every other cell is locked meanwhile, so that the legalizer does not push placed cells
+# aside and the placement stays as timed. In a trial without the lock, 1,484 nets changed.
 set locked {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
@@ -69,8 +67,8 @@ check_placement -verbose
 report_slack fix-repaired
 
 # Wires of the changed nets
-# A net is rerouted when its pins changed or when one of its cells is new, resized or
-# moved. Every other wire stays as routed.
+# A net has changed when its pins changed or when one of its cells is new, resized or
+# moved.
 set changed_nets [dict create]
 foreach inst [$block getInsts] {
     set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
@@ -94,36 +92,23 @@ foreach net [$block getNets] {
         dict set changed_nets $name $net
     }
 }
-dict for {name net} $changed_nets {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-    }
-}
-puts "fix: [dict size $changed_nets] nets to route again"
+puts "fix: [dict size $changed_nets] nets changed"
 
-# Routing of the changed nets
-# Where the router finds no access to a pin of a net that was not changed (DRT-1231), that
-# net's wire is taken up too and the route is run again.
-global_route -end_incremental
-set_routing_layers -signal M2-M7 -clock M4-M7
-for {set attempt 1} {1} {incr attempt} {
-    utl::teeStringBegin
-    set failed [catch {detailed_route -output_drc $report_dir/fix_drc.rpt -droute_end_iter 64 -verbose 1} message]
-    set log [utl::teeStringEnd]
-    if {!$failed} {
-        break
+# Routing again
+# Every signal wire is taken up and the design is routed again, globally with the
+# global route stage's capacities and then in detail. A route of the changed nets alone
+# stalled against the wires around them: after the upsizing of three high-fanout
+# buffers, 64 iterations left 829 markers in a trial.
+foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
     }
-    if {$attempt == 3 || ![regexp {DRT-1231\] Pin (\S+) does not have access point} $log -> pin]} {
-        error $message
-    }
-    set iterm [$block findITerm $pin]
-    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || [[$iterm getNet] getWire] eq "NULL"} {
-        error "fix: no routed net at $pin, after $message"
-    }
-    odb::dbWire_destroy [[$iterm getNet] getWire]
-    puts "fix: no access to $pin, its net [[$iterm getNet] getName] is routed again"
 }
+set_global_routing_layer_adjustment M2 0.45
+set_global_routing_layer_adjustment M3 0.30
+set_global_routing_layer_adjustment M4-M7 0.15
+global_route
+detailed_route -output_drc $report_dir/fix_drc.rpt -droute_end_iter 64 -verbose 1
 set handle [open $report_dir/fix_drc.rpt]
 set markers [regexp -all -line {^\s*violation type:} [read $handle]]
 close $handle
