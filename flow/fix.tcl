@@ -41,7 +41,10 @@ foreach net [$block getNets] {
 # better than sign-off's sessions of one corner, so it is asked for more than the rounds
 # need. Setup repair only resizes, swaps pins and clones, because rebuffering a routed net
 # needs its global route, which this session does not have (RSZ-0074). scan_en is freed
-# for hold, as in the earlier stages, so that shift paths are repaired too.
+# for hold, as in the earlier stages, so that shift paths are repaired too. The global
+# router follows the changes incrementally, since its callbacks crash the resizer's swaps
+# otherwise (signal 11 in GlobalRouter::addDirtyNet).
+global_route -start_incremental
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100 -skip_buffering -skip_buffer_removal
 unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -repair_tns 100
@@ -65,6 +68,7 @@ foreach inst $locked {
 }
 check_placement -verbose
 report_slack fix-repaired
+global_route -end_incremental
 
 # Wires of the changed nets
 # A net has changed when its pins changed or when one of its cells is new, resized or
