@@ -13,8 +13,8 @@ parser.add_argument("--dir", required=True, help="flow folder with route.odb")
 parser.add_argument("--rounds", type=int, default=3)
 parser.add_argument("--setup-margin", type=float, default=2.0, help="ps at SS that ends the rounds")
 parser.add_argument("--hold-margin", type=float, default=2.0, help="ps at FF that ends the rounds")
-parser.add_argument("--repair-setup-margin", type=float, default=10.0, help="ps, asked of the repair")
-parser.add_argument("--repair-hold-margin", type=float, default=8.0, help="ps, asked of the repair")
+parser.add_argument("--repair-setup-margin", type=float, default=15.0, help="ps, asked of the repair")
+parser.add_argument("--repair-hold-margin", type=float, default=10.0, help="ps, asked of the repair")
 args = parser.parse_args()
 
 # Setup at SS in the functional mode, hold at FF in both modes

@@ -36,16 +36,30 @@ foreach net [$block getNets] {
     dict set before_nets [$net getName] [lsort [lmap iterm [$net getITerms] {$iterm getName}]]
 }
 
+# Global route of the whole design
+# Every signal wire is taken up and the design is routed again after the repair, first
+# globally with the global route stage's capacities. A route of the changed nets alone
+# stalled against the wires around them (829 markers after 64 iterations, in a trial),
+# and a repair without the global route could only resize, since rebuffering a routed net
+# needs its global route (RSZ-0074). Nets that the repair leaves alone keep their
+# extracted parasitics, and those that it changes are estimated on the global route.
+foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+}
+set_global_routing_layer_adjustment M2 0.45
+set_global_routing_layer_adjustment M3 0.30
+set_global_routing_layer_adjustment M4-M7 0.15
+global_route
+
 # Repair
 # With both corners in one session this reads about 3 ps of setup and 1 ps of hold
 # better than sign-off's sessions of one corner, so it is asked for more than the rounds
-# need. Setup repair only resizes, swaps pins and clones, because rebuffering a routed net
-# needs its global route, which this session does not have (RSZ-0074). scan_en is freed
-# for hold, as in the earlier stages, so that shift paths are repaired too. The global
-# router follows the changes incrementally, since its callbacks crash the resizer's swaps
-# otherwise (signal 11 in GlobalRouter::addDirtyNet).
+# need. scan_en is freed for hold, as in the earlier stages, so that shift paths are
+# repaired too.
 global_route -start_incremental
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100 -skip_buffering -skip_buffer_removal
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100
 unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -repair_tns 100
 set_case_analysis 0 [get_ports scan_en]
@@ -67,8 +81,8 @@ foreach inst $locked {
     $inst setPlacementStatus PLACED
 }
 check_placement -verbose
-report_slack fix-repaired
 global_route -end_incremental
+report_slack fix-repaired
 
 # Wires of the changed nets
 # A net has changed when its pins changed or when one of its cells is new, resized or
@@ -98,20 +112,7 @@ foreach net [$block getNets] {
 }
 puts "fix: [dict size $changed_nets] nets changed"
 
-# Routing again
-# Every signal wire is taken up and the design is routed again, globally with the
-# global route stage's capacities and then in detail. A route of the changed nets alone
-# stalled against the wires around them: after the upsizing of three high-fanout
-# buffers, 64 iterations left 829 markers in a trial.
-foreach net [$block getNets] {
-    if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-    }
-}
-set_global_routing_layer_adjustment M2 0.45
-set_global_routing_layer_adjustment M3 0.30
-set_global_routing_layer_adjustment M4-M7 0.15
-global_route
+# Detailed route
 detailed_route -output_drc $report_dir/fix_drc.rpt -droute_end_iter 64 -verbose 1
 set handle [open $report_dir/fix_drc.rpt]
 set markers [regexp -all -line {^\s*violation type:} [read $handle]]
