@@ -43,9 +43,10 @@ def slack(odb, spef, mode, corner, check, stem):
     text = openroad("flow/timing.tcl", f"{stem}_{mode}_{corner}.log", ODB=odb, SPEF=spef, CORNER=corner,
                     SDC=f"constraints/{mode}.sdc", NUM_CORES=threads, PATHS=f"{stem}_{mode}_{corner}")
     match = re.search(r"^timing setup (\S+) \S+ hold (\S+) \S+$", text, re.M)
-    if not match:
-        fail(f"no slack read for {mode} at {corner} from {odb}")
-    return float(match[1] if check == "setup" else match[2])
+    misses = re.search(r"^timing electrical (\d+)$", text, re.M)
+    if not match or not misses:
+        fail(f"no slack or electrical count read for {mode} at {corner} from {odb}")
+    return float(match[1] if check == "setup" else match[2]), int(misses[1])
 
 
 logs = os.path.join(args.dir, "logs", "fix")
@@ -59,15 +60,18 @@ for round_number in range(1, args.rounds + 2):
     openroad("flow/extract.tcl", f"{stem}_extract.log", ODB=odb, SPEF=spef)
     with ThreadPoolExecutor(len(CHECKS)) as pool:
         worst = dict(zip(CHECKS, pool.map(lambda check: slack(odb, spef, *check, stem), CHECKS)))
-    print("fix: round {}: {}".format(round_number, ", ".join(
-        f"{check} {mode} {corner} {value:+.1f} ps" for (mode, corner, check), value in worst.items())), flush=True)
-    setup = min(value for (mode, corner, check), value in worst.items() if check == "setup")
-    hold = min(value for (mode, corner, check), value in worst.items() if check == "hold")
-    if setup >= args.setup_margin and hold >= args.hold_margin:
+    print("fix: round {}: {}, {} slew and capacitance misses".format(round_number, ", ".join(
+        f"{check} {mode} {corner} {value:+.1f} ps" for (mode, corner, check), (value, _) in worst.items()),
+        max(misses for _, misses in worst.values())), flush=True)
+    setup = min(value for (mode, corner, check), (value, _) in worst.items() if check == "setup")
+    hold = min(value for (mode, corner, check), (value, _) in worst.items() if check == "hold")
+    misses = max(misses for _, misses in worst.values())
+    if setup >= args.setup_margin and hold >= args.hold_margin and misses == 0:
         break
     if round_number > args.rounds:
-        if min(setup, hold) < 0:
-            fail(f"setup {setup:+.1f} ps, hold {hold:+.1f} ps after {args.rounds} rounds")
+        if min(setup, hold) < 0 or misses:
+            fail(f"setup {setup:+.1f} ps, hold {hold:+.1f} ps, {misses} slew and capacitance misses "
+                 f"after {args.rounds} rounds")
         print(f"fix: under the margins after {args.rounds} rounds, but not below zero", flush=True)
         break
 

@@ -57,8 +57,15 @@ global_route
 # With both corners in one session this reads about 3 ps of setup and 1 ps of hold
 # better than sign-off's sessions of one corner, so it is asked for more than the rounds
 # need. scan_en is freed for hold, as in the earlier stages, so that shift paths are
-# repaired too.
+# repaired too, and for the electrical repair, which passes over a net that case analysis
+# holds. The 80 clock gate copies joined the scan enable tree, and in run release-1.1
+# 77 of their SE pins saw up to 469 ps of slew at SS against the cell's 320 ps,
+# where the placement estimate had read 222 ps. Without a margin, one round of this
+# repair left 14 pins up to 19 ps over, so it aims 20% under the slew limit.
 global_route -start_incremental
+unset_case_analysis [get_ports scan_en]
+repair_design -slew_margin 20 -cap_margin 10
+set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100
 unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -repair_tns 100
