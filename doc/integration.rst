@@ -7,7 +7,7 @@ edge to the solver's vector unit, and is controlled over AHB-Lite from the south
 and registers is specified in the loden-spmv interface document. These notes give the physical and electrical
 side that the chip needs and cannot read from the views.
 
-The figures are those of run release-1 (commit 9c6f1c8), the run behind release 1.0, and are of the recovered
+The figures are those of run release-1.1 (commit 9543479), the run behind release 1.1, and are of the recovered
 design as its sign-off configuration ``loden_spmv_eco`` reported them, unless a table names another run.
 
 Outline and pins
@@ -20,9 +20,9 @@ toward the memory controller's read-return path and its east edge toward the vec
 
 Each signal pin is a rectangle of 0.024 by 0.3 um that touches the outline. Pins on the west and east edges are
 on M4 tracks, and pins on the north and south edges on M5 tracks, both at a track pitch of 0.048 um. The stream
-handshake and beat-type pins sit near the middle of their edge, 59.8 to 63.4 um from the south edge.
+handshake and beat-type pins sit near the middle of their edge, 59.8 to 63.3 um from the south edge.
 
-.. list-table:: Signal pins, from the abstract of run release-1 (positions along the edge from the south-west corner)
+.. list-table:: Signal pins, from the abstract of run release-1.1 (positions along the edge from the south-west corner)
    :header-rows: 1
    :widths: 10 44 8 8 30
 
@@ -65,8 +65,8 @@ handshake and beat-type pins sit near the middle of their edge, 59.8 to 63.4 um 
 Layers and keep-out
 -------------------
 
-The block routes its signals on M1 to M7 (its wires are on M2 to M7, and the sign-off of release-1 found no signal
-net above M7) and uses M8 and M9 for its supply grid only. The abstract obstructs M1 to M9 and the
+The block routes its signals on M1 to M7 (its wires are on M2 to M7, and the sign-off of release-1.1 found no
+signal net above M7) and uses M8 and M9 for its supply grid only. The abstract obstructs M1 to M9 and the
 threshold-voltage layers over the whole outline. The chip therefore routes nothing over the macro on M1 to M9,
 and may use only V9 and Pad above it. That is also the way its supply grid reaches the block's M9 straps.
 
@@ -139,7 +139,7 @@ each other, and the chip needs no phase relation between them. The port budgets 
 arrival at the block's registers, not from the clock pin. The chip must therefore balance the registers that
 face each interface to the arrival at the block's clock pin plus the mean insertion below, at SS and at FF.
 
-.. list-table:: Clock arrival at the register clock pins from the clock pin (ps), run release-1, with
+.. list-table:: Clock arrival at the register clock pins from the clock pin (ps), run release-1.1, with
    BUFx4_ASAP7_75t_R driving the pin
    :header-rows: 1
    :widths: 12 12 12 12 12 20 20
@@ -153,54 +153,54 @@ face each interface to the arrival at the block's clock pin plus the mean insert
      - port registers
    * - clk
      - SS
-     - 269.9
-     - 319.5
-     - 350.1
-     - 39.8
-     - 365
+     - 302.7
+     - 327.7
+     - 375.1
+     - 23.2
+     - 363
    * - clk
      - TT
-     - 196.4
-     - 233.5
-     - 255.3
-     - 30.4
-     - 365
+     - 224.8
+     - 244.5
+     - 284.2
+     - 18.0
+     - 363
    * - clk
      - FF
-     - 156.8
-     - 185.9
-     - 202.8
-     - 24.7
-     - 365
+     - 181.3
+     - 197.6
+     - 233.3
+     - 15.8
+     - 363
    * - hclk
      - SS
-     - 87.8
-     - 89.3
-     - 94.5
-     - 3.1
+     - 84.3
+     - 86.5
+     - 91.7
+     - 3.0
      - 93
    * - hclk
      - TT
-     - 64.7
-     - 66.1
-     - 70.4
-     - 2.1
+     - 62.4
+     - 64.5
+     - 68.6
+     - 2.2
      - 93
    * - hclk
      - FF
-     - 52.1
-     - 53.5
-     - 57.2
-     - 1.5
+     - 50.3
+     - 52.5
+     - 55.9
+     - 2.2
      - 93
 
 A port register is one that a port path starts or ends at. The specification plans the port registers within
-30 ps of the mean, and signoff holds them within 5% of the period (41.65 ps). At 39.8 ps at SS the release is
-inside signoff's limit and over the plan. The skew over all 8,728 clk registers is 80.2 ps at SS.
+30 ps of the mean, and signoff holds them within 5% of the period (41.65 ps). At 23.2 ps at SS the release is
+inside both. The skew over all 8,728 clk registers is 72.4 ps at SS.
 
 The Liberty views also carry each tree, as ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs on ``clk``
-and ``hclk``. They are written in the flow's session without the port driver, and their values differ from
-the table. The budgets count from the mean.
+and ``hclk``. They are written behind the BUFx4 driver, with the 5% derates and a further 4 ps each way, so
+their values differ from the table. The budgets count from the mean.
 
 Port budgets and margins
 ------------------------
@@ -244,7 +244,7 @@ hold margin counts from the zero minimum delay. On an input it is how much earli
 the chip's data may change, and on an output it is how much hold the chip's receiving register may need
 beyond that arrival.
 
-.. list-table:: Port margins in functional mode (ps), run release-1, recovered design
+.. list-table:: Port margins in functional mode (ps), run release-1.1, recovered design
    :header-rows: 1
    :widths: 22 6 9 9 9 9 9 9 18
 
@@ -259,94 +259,98 @@ beyond that arrival.
      - worst port (setup SS, hold FF)
    * - matrix stream (west)
      - in
-     - 51.4
-     - 126.2
-     - 162.2
-     - 24.5
-     - 13.8
      - 3.1
-     - ``s_axis_tdata[234]``, ``s_axis_tdata[37]``
+     - 92.0
+     - 138.0
+     - 75.7
+     - 46.0
+     - 26.5
+     - ``s_axis_tdata[226]``, ``s_axis_tdata[177]``
    * - matrix stream (west)
      - out
-     - 69.0
-     - 130.6
-     - 167.2
-     - 167.4
-     - 111.8
-     - 81.0
+     - 77.8
+     - 137.1
+     - 171.2
+     - 160.7
+     - 107.6
+     - 77.2
      - ``s_axis_tready``
    * - result stream (east)
      - in
-     - 42.2
-     - 127.0
-     - 161.0
-     - 24.6
-     - 19.2
-     - 11.8
+     - 10.2
+     - 110.4
+     - 151.9
+     - 79.6
+     - 51.8
+     - 37.4
      - ``m_axis_tready``
    * - result stream (east)
      - out
-     - 102.7
-     - 204.2
-     - 264.5
-     - 111.2
-     - 74.6
-     - 53.8
+     - 138.8
+     - 231.0
+     - 285.2
+     - 100.4
+     - 66.2
+     - 46.2
      - ``m_axis_tvalid``, ``m_axis_tdata[35]``
    * - AHB-Lite (south)
      - in
-     - 74.6
-     - 330.5
-     - 471.7
-     - 55.1
-     - 30.5
-     - 18.9
-     - ``haddr[2]``, ``hwdata[0]``
+     - 73.0
+     - 329.4
+     - 470.7
+     - 75.2
+     - 45.6
+     - 31.5
+     - ``haddr[2]``, ``hresetn``
    * - AHB-Lite (south)
      - out
-     - 613.0
-     - 684.2
-     - 724.5
-     - 117.3
-     - 75.5
-     - 51.4
+     - 618.7
+     - 688.0
+     - 727.1
+     - 117.0
+     - 75.1
+     - 50.9
      - ``hrdata[31]``, ``hrdata[22]``
    * - ``rst_n`` (north)
      - in
-     - 22.7
-     - 131.4
-     - 188.8
+     - 12.5
+     - 117.8
+     - 175.8
      -
      -
      -
      - no hold check
    * - scan (north)
      - in
-     - 102.2
-     - 174.0
-     - 213.0
-     - 2.4
-     - 3.0
-     - 0.1
-     - ``scan_in[14]``, ``scan_in[7]``
+     - 89.7
+     - 169.1
+     - 206.4
+     - 46.5
+     - 34.9
+     - 22.5
+     - ``scan_in[1]``, ``scan_in[0]``
    * - scan (north)
      - out
-     - 82.5
-     - 164.2
-     - 212.6
-     - 145.4
-     - 99.2
-     - 72.3
-     - ``scan_out[5]``, ``scan_out[0]``
+     - 38.7
+     - 132.8
+     - 189.4
+     - 119.5
+     - 80.7
+     - 58.0
+     - ``scan_out[4]``, ``scan_out[13]``
 
-The smallest setup margins are at SS on ``rst_n`` (22.7 ps) and ``m_axis_tready`` (42.2 ps), and the smallest
-hold margin at FF is on ``scan_in[7]`` (0.1 ps), whose path runs through the port buffer to the first flop of
-chain 7. Inside the block the worst paths have -2.2 ps of setup at SS (one clock gate's enable, which release
-1.0 is not signed off on) and 0.05 ps of hold at FF. The ``rst_n`` figure is its margin against the one-period
-bound, since the synchronizer retimes both of its edges.
+The smallest setup margins are at SS on ``s_axis_tdata[226]`` (3.1 ps), ``m_axis_tready`` (10.2 ps) and
+``rst_n`` (12.5 ps). The flow repairs every port path for 10 ps of hold margin, and the smallest at FF is on
+``scan_in[0]`` (22.5 ps), whose path runs through the port buffer to the first flop of chain 0. Over the whole
+block the worst setup path at SS is that of ``s_axis_tdata[226]``, and the worst hold slack at FF is 9.6 ps, at
+an SRAM address input. The ``rst_n`` figure is its margin against the one-period bound, since the synchronizer
+retimes both of its edges.
 
-In shift mode the ports keep at least 2,207 ps of setup margin at SS (``haddr[2]``) on their 2 ns budget, and
-the scan ports at least 2,549 ps (``scan_out[15]``). The hold margins of each interface are the same as in the
+Release 1.1 is not signed off, because the SE pins of 77 clock gate copies, which the scan enable drives, see up
+to 469 ps of slew at SS (475 ps at FF) against their limit of 320 ps.
+
+In shift mode the ports keep at least 2,206 ps of setup margin at SS (``haddr[2]``) on their 2 ns budget, and
+the scan ports at least 2,560 ps (``scan_out[15]``). The hold margins of each interface are the same as in the
 functional mode.
 
 Resets
@@ -370,7 +374,7 @@ at 1.2 GHz and 600 MHz, at TT (0.70 V). The activity comes from a simulation wit
 power is left out. Each SRAM counts its Liberty power (3.38 mW on this workload) plus the 1.0 mW that the
 specification adds for the IR analysis, and that addition is part of the total.
 
-.. list-table:: Power at TT on the banded workload (mW), run release-1, recovered design
+.. list-table:: Power at TT on the banded workload (mW), run release-1.1, recovered design
    :header-rows: 1
    :widths: 50 25 25
 
@@ -378,23 +382,23 @@ specification adds for the IR analysis, and that addition is part of the total.
      - one block
      - 64 instances
    * - total
-     - 77.86
-     - 4,983
+     - 78.82
+     - 5,044
    * - dynamic (total less leakage)
-     - 76.78
-     - 4,914
+     - 77.73
+     - 4,975
    * - leakage
      - 1.08
-     - 69.3
+     - 69.4
    * - of which in the SRAMs
      - 1.03
      - 66.0
    * - of which in the standard cells
      - 0.05
-     - 3.3
+     - 3.4
    * - clock network
-     - 8.96
-     - 573
+     - 9.81
+     - 628
    * - SRAM addition in the total (8 x 1.0 mW)
      - 8.00
      - 512
@@ -402,7 +406,7 @@ specification adds for the IR analysis, and that addition is part of the total.
 The leakage recovery report gives the leakage at the slow corner too. The SRAM has a typical view only, and its
 1.03 mW stands at both corners.
 
-.. list-table:: Leakage after recovery (mW), run release-1, from the recovery ECO's report
+.. list-table:: Leakage after recovery (mW), run release-1.1, from the recovery ECO's report
    :header-rows: 1
    :widths: 50 25 25
 
@@ -413,8 +417,8 @@ The leakage recovery report gives the leakage at the slow corner too. The SRAM h
      - 1.08
      - 69.2
    * - SS
-     - 1.51
-     - 96.8
+     - 1.52
+     - 97.2
 
 IR drop
 -------
@@ -427,7 +431,7 @@ Drops at the block and at the chip add. We take the 2.5% as the total from the c
 block. The block keeps the drop that it was measured at, and the chip's drop to the block's M9 straps must stay
 within the rest.
 
-.. list-table:: IR drop per rail at 0.70 V, run release-1, recovered design
+.. list-table:: IR drop per rail at 0.70 V, run release-1.1, recovered design
    :header-rows: 1
    :widths: 12 22 22 22 22
 
@@ -438,16 +442,16 @@ within the rest.
      - left for the chip
    * - VDD
      - 2.5% (17.5 mV)
-     - 1.19% (8.34 mV)
+     - 1.19% (8.35 mV)
      - SRAM of bank 2
-     - 1.31% (9.16 mV)
+     - 1.31% (9.15 mV)
    * - VSS
      - 2.5% (17.5 mV)
-     - 1.20% (8.37 mV)
+     - 1.20% (8.38 mV)
      - SRAM of bank 3
-     - 1.30% (9.13 mV)
+     - 1.30% (9.12 mV)
 
-Each block draws 111 mA at TT on this workload (77.86 mW at 0.70 V), or 7.1 A for the 64 instances. The chip's
+Each block draws 113 mA at TT on this workload (78.82 mW at 0.70 V), or 7.2 A for the 64 instances. The chip's
 drop is to be taken at that current, to the worst point on any of the 34 straps, since the block's figure
 assumes all of them at the supply.
 
@@ -459,7 +463,7 @@ registers are ASAP7 SDFH scan flops, which have only an inverted output (QN). Ea
 flop's SI, so the k-th flop from ``scan_in`` (k from 0) holds the shifted bit inverted k times, and a chain of
 odd length inverts from ``scan_in`` to ``scan_out``.
 
-.. list-table:: Scan chains, run release-1
+.. list-table:: Scan chains, run release-1.1
    :header-rows: 1
    :widths: 15 12 18 15 40
 
@@ -492,7 +496,7 @@ SRAMs have no test access, and the chains cover the registers around them.
 
 The chain order can be traced in the netlist. The stitch stage also lists it, with each chain's length and
 inversion, in ``scan_chains.json`` beside the closed database, which is not one of the hand-off views. In
-release-1 a shift was simulated through all 16 chains of the recovered database (8,970 flops).
+release-1.1 a shift was simulated through all 16 chains of the recovered database (8,970 flops).
 
 SRAM model
 ----------
@@ -532,9 +536,10 @@ manifest. It runs ``make eco-views`` first, which rebuilds whatever is out of da
    * - ``loden_spmv_func.sdc``, ``loden_spmv_shift.sdc``
      - the block's constraints by mode, with each port delay referenced to the clock pin of the register
        nearest the mean clock arrival at SS
-   * - ``loden_spmv_SS.lib``, ``loden_spmv_FF.lib``
-     - timing models at each corner, written without the port driver and load, since the chip's timing
-       supplies its own
+   * - ``loden_spmv_SS_late.lib``, ``loden_spmv_FF_late.lib``
+     - timing models for setup checks and late arrivals at each corner
+   * - ``loden_spmv_SS_early.lib``, ``loden_spmv_FF_early.lib``
+     - timing models for hold checks and early arrivals at each corner
    * - ``loden_spmv_vt.rpt``
      - Vt mix before and after recovery, leakage of one block and of 64 at TT and SS, and the worst slack in
        each mode and corner
@@ -542,6 +547,15 @@ manifest. It runs ``make eco-views`` first, which rebuilds whatever is out of da
      - size and SHA-256 of each view, the commit of the checkout that collected them, and any files that
        differed from it
 
-The port margins above are those of the netlist with its parasitics. How far the Liberty models stand from the
-netlist at the ports is given in the loden-spmv specification (section Timing model accuracy). While the
-difference is over the limit given there, boundary paths are closed on the netlist and SPEF.
+The port margins above are those of the netlist with its parasitics. Each corner comes with a late and an early
+Liberty model. Use the late model for setup checks and late arrivals and the early model for hold checks and
+early arrivals. In OpenSTA, for example, the late model is read with ``read_liberty -max`` and the early one with
+``-min``. Both models carry the block's 5% derates in their arcs, so the chip must not derate the macro again.
+Their input and clock arcs are the same, and only the output arcs differ. The early model's outputs are
+optimistic for a setup check at the receiver, so they must not be used for one.
+
+The models were judged with BUFx4_ASAP7_75t_R driving each input and 5 fF on each output (loden-spmv
+specification, section Timing model accuracy). For heavier output loads the late model's output arcs can read
+early. At 40 fF at SS, on the release-1 views, the 31 hclk outputs (``hrdata``, ``hreadyout``, ``hresp`` and
+``scan_out[15]``) read up to 1.2 ps early, so a path through one of them with less than 2 ps of setup margin is
+closed on the netlist and SPEF. FF was not tried at that load.

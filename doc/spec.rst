@@ -334,33 +334,18 @@ The limit follows from how the model is used. An integrator who closes a boundar
 clock uncertainty left as margin against the netlist. The smallest at the boundary is the 8 ps hold uncertainty
 of clk and hclk, so a larger model error could pass a hold check at the block's pins that the netlist fails.
 
-The models of run release-1 do not meet the limit. The largest differences, model minus netlist, are:
+``write_timing_model`` times the block without the constraints' derates, writes an output arc from the late
+arrival alone, and counts a port load that ``set_load 0`` leaves as wire load twice. Each view is therefore
+written from an SDF that has the derates in its delays, with no port load. The late model takes the early and
+late derates, as flat timing does. The early model keeps the late model's input and clock arcs, and its output
+arcs take the early delays. The clock pins see the BUFx4 driver's slew, not an ideal edge. The model's clock pin
+is a lumped capacitance, on which the driver's edge came out up to 2.3 ps later than on the routed clk net at SS
+(release-1), so every early clock arrival in the models is 4 ps earlier and every late one 4 ps later.
+``make check-liberty`` judges setup slack and late arrival on the late model and hold slack and early arrival on
+the early one, and also fails a difference on the optimistic side.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 40 30 30
-
-   * - figure
-     - SS
-     - FF
-   * - setup slack at an input
-     - +38 ps
-     - +22 ps
-   * - hold slack at an input
-     - +30 ps
-     - +14 ps
-   * - late arrival at an output
-     - -28 ps
-     - -11 ps
-   * - early arrival at an output
-     - +60 ps
-     - +37 ps
-
-Every error is on the optimistic side. The model keeps one value per arc, so under the 5% derates it cannot
-keep the early and the late clock arrival inside the block apart, and an output's early arrival takes the late
-value. The views are also written with an ideal edge at the clock pins, whose arcs have no slew input, so the
-first stage of each tree is faster in the model than behind the abutting block's driver. Until the models meet
-the limit, boundary paths are closed on the netlist and SPEF, which are delivered with them.
+The models of run release-1, written this way afterwards, were within 4.4 ps of flat timing at every port and on
+the pessimistic side, against up to 60.1 ps optimistic as first delivered. The check covers the 5 fF load only.
 
 SRAM read and accumulator
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -378,7 +363,24 @@ and M8 and M9 power-only straps with the block's supply pins on M9. The SRAMs jo
 by a macro grid. The drop is computed with each SRAM at its Liberty power plus 1.0 mW.
 
 The clk tree starts at the north pin and takes the SRAM clock pins on the register tree. Registers on port paths
-stay within 30 ps of the mean clock arrival.
+stay within 30 ps of the mean clock arrival. The cells that the clk and hclk ports drive are placed beside their
+pins, so that the port's own wire is short and the root buffer drives the trunk.
+
+The RTL has one clock gate per gather slot, lane and reduction. In layout a gate that clocks at most 128
+registers (the 16 slot gates, about 90 registers each) is split into copies that each clock one leaf cluster of
+at most 16 registers, at the centre of those registers. They share the gate's enable and test enable. A slot
+gate that drives its registers through two levels of its own tree has its clock pin about 190 ps ahead of the
+registers that launch its enable, and its 13 to 23 levels of enable logic then missed setup at SS by 2.5 ps in
+run release-1. With one level below each copy, the tree reaches the copies later, and the enable gains that
+time. The lane and reduction gates keep one cell each, since their enables are a few levels from a register and
+had 85 ps or more of slack.
+
+The tree builder balances a gated branch only roughly. In release-1 the lane and reduction registers arrived 30
+to 45 ps ahead of the ungated ones at SS, and the scan chain ends among them put port registers 39.8 ps off the
+mean. After the tree is built, a gate whose registers arrive more than 12 ps ahead of the ungated clk registers
+on estimated wires gets a BUFx4f ahead of its clock pin, one per round, until no gate does.
+``make gate-enables`` tables every gate's worst enable path at SS, with its clock arrival, the launching
+register's and the logic levels.
 
 Every pin of both trees (buffers, clock gates, SRAM and register clock pins) is held to 80 ps of transition at
 SS, in every mode, by ``set_max_transition -clock_path`` in both SDCs. A BUFx12 leaf buffer with up to 16
@@ -408,6 +410,39 @@ above the floor. On the route-2 database the first pass alone moved 30,822 cells
 second pass had nothing to do (run eco-1). Most of the TT leakage is the SRAMs' own (1.03 mW of the 1.11 mW in route-2), which no swap
 changes, so the recovery is judged on the standard cells.
 
+Timing closure
+--------------
+
+The flow's own timing sessions read the design as signoff does, one corner per session, with the routed wires
+extracted by the kit's rules and the kit's SEQ Liberty read from a copy in which the clock gate's falling
+CLK-to-GCLK arc has no ``when`` condition. With the condition, OpenSTA passes no clock through a gate whose SE is
+held at 1, so in shift mode the 3,610 gated registers had no clock arrival, the mean arrival that the port
+budgets count from moved, and our reports of release-1 read hold at the scan inputs 6.6 ps away from signoff's.
+With the copy, ``flow/timing.tcl`` read the setup and hold WNS of release-1's recovered database in both modes at
+SS, TT and FF within 0.01 ps of signoff's, so no margin is carried for the difference.
+
+Repair runs at the clock tree stage (setup margin 10 ps, hold margin 12 ps), after global routing (5 ps and
+8 ps), and on the routed database in rounds. Each round extracts the database, times setup at SS and hold at FF
+in both modes, counts the slew and capacitance misses, and stops once every endpoint has 2 ps and no limit is
+broken. Otherwise every signal wire is taken up, the design is routed globally, and the repair works on the
+extracted parasitics of the nets that it leaves alone and on the global route of those that it changes. It
+starts with an electrical repair with ``scan_en`` free, aiming 20% under the slew limit, since every other
+repair passes over the scan enable nets that case analysis holds. It asks 15 ps of setup and 10 ps of hold, since its session loads both
+corners and reads about 3 ps better than a session of one, and the placement is legalized with every unchanged
+cell locked. The design is then routed in detail. The rounds stop after three repairs, and the stage fails if
+any slack is then below zero. In release-1 a single repair of sizes only read its rerouted nets 9 ps better
+than the final extraction did. A route of the changed nets alone stalled in a trial, with 829 markers left
+after 64 iterations, and sizes alone left the unpacker's broadcast to the slot registers at -16.7 ps, where the
+repair with the global route in hand reached +10.8 ps. The electrical repair and its count were added after
+run release-1.1, whose routed design had 77 SE pins of clock gate copies up to 469 ps against the cell's 320 ps.
+Without the margin, one round on that database left 14 pins up to 19 ps over. The repair with the margin has
+not yet been through a run.
+
+The hold repairs at the clock tree stage and on the routed database read the port budgets with a minimum delay
+of -10 ps in place of 0 at every input and output (``::port_hold_margin``), which asks 10 ps more of each port
+path's hold. A port path then gets its hold margin from its own cells, not from its wires. Signoff and our
+timing sessions read the budgets as written.
+
 Scan
 ----
 
@@ -425,6 +460,13 @@ The reference model (``model/spmv_model.py``) computes bit-exact results for any
 malformed cases. The self-checking testbench (``tb/loden_spmv_tb.sv``) is written from the interface document,
 compares every result beat with the model's vectors in ``tests/cases/`` (made by ``tests/gen_cases.py``), and
 measures both throughput figures.
+
+Clock gating is checked on every run of the testbench by ``make clock-gates``, which binds a monitor to each of
+the 21 clock gates (16 slot, 3 lane and 2 reduction gates) in a Verilator build. A gated clock must not rise in a
+cycle in which its enable and ``scan_en`` are low, and must run while either is high. The registers run drives
+``scan_en`` for 16 cycles while the engine is idle, and every gate must run then. The monitor needs the gates'
+names, which the testbench itself may not use, so signoff's mutation run does not see it, and the mutant that
+inverts a gate's test enable survives there.
 
 Every source in the testbench drives its ports a tenth of a clk period after the clock edge, as a register's
 clock-to-output would. A drive at the edge itself races the design's registers in a simulator without delays, and

@@ -110,3 +110,13 @@ writes them.
      - 0
      - 9,099
      - 67,702
+   * - release-1.1 (:doc:`release-1.1`)
+     - 9543479
+     - empty build folder to GDS, ECO, hand-off, both sign-offs, SIGNOFF FAIL on electrical (77 SE pins)
+     - +3.1
+     - 0
+     - +9.6
+     - 0
+     - 0
+     - 9,190
+     - 68,085

@@ -1,0 +1,72 @@
+loden-spmv 1.1 release note
+===========================
+
+Release 1.1 of loden-spmv, the blocked sparse matrix-vector multiply engine, is one flat ASAP7 hard macro of
+183.6 by 123.12 um with eight 256x32 SRAMs and 68,085 placed standard cells, clocked at 1.2 GHz (clk) and
+600 MHz (hclk). It was built in run release-1.1 at commit 9543479, from an empty build folder, and the views for
+integration are those that ``make handoff`` collected from its recovered database (``build/handoff``, with a
+``MANIFEST`` of checksums). What the ports and registers do is in the loden-spmv interface document, and what
+the chip needs beyond the views is in the loden-spmv integration notes.
+
+Release 1.1 is not signed off on one item, which stands in ``signoff/pending``. 77 SE pins of the slot clock
+gate copies see up to 469 ps of slew at SS, against the cell's limit of 320 ps. These pins carry the scan enable,
+which is held at 0 in functional operation and switches only between shift and capture in test, where every
+setup path has at least 608 ps of slack at 200 MHz. The limit is broken all the same, and the release is not
+signed off on it. Setup and hold are met at SS, TT and FF in both modes.
+
+Changes from 1.0
+----------------
+
+- The enable of gather slot 11's clock gate missed setup by 2.2 ps in 1.0. Each slot gate is now split in layout
+  into six copies of at most 16 registers, which the tree reaches later, and the worst of the 101 gate enables
+  has 12.7 ps.
+- The gated branches are balanced against the ungated registers, and the clock roots stand beside their pins.
+  Port registers are within 23.2 ps of the mean arrival (39.8 ps in 1.0), and the worst tree pin reads 64.8 ps of
+  slew at SS (78.4 ps).
+- The Liberty models are delivered as a late and an early model per corner, with the derates in their arcs. They
+  are within 8 ps of flat timing at every port and on the safe side. The 1.0 models read up to 60 ps optimistic.
+- The routed repair works in rounds on extracted wires and routes the whole design again after each repair.
+- The hold repairs give every port path 10 ps of its own hold margin.
+
+Figures
+-------
+
+.. list-table:: recovered design, run release-1.1
+   :header-rows: 1
+   :widths: 45 55
+
+   * - figure
+     - value
+   * - setup WNS at SS, func
+     - +3.1 ps, on ``s_axis_tdata[226]`` to its capture register
+   * - hold WNS at FF, func and shift
+     - +9.6 ps, on an SRAM address pin
+   * - setup WNS at SS, shift (200 MHz)
+     - +608 ps
+   * - port registers from the mean arrival at SS
+     - 23.2 ps (the specification's plan 30 ps)
+   * - power at TT on the banded workload
+     - 78.82 mW, of it 1.08 mW leakage (5.04 W for 64 instances)
+   * - IR drop, ideal supplies at the M9 pins
+     - 1.20% of the 2.5% limit, leaving 1.30% for the chip
+   * - Vt mix of the standard cells
+     - 48.6% RVT, 50.8% LVT, 0.6% SLVT
+   * - standard-cell leakage at TT, before and after recovery
+     - 0.0758 mW and 0.0504 mW; the SRAMs add 1.031 mW
+   * - throughput, three lanes
+     - 2.9994 blocks per cycle banded, 2.708 on random columns
+   * - routing
+     - M2 to M7 for signals, M8 and M9 for the grid, 0 DRC markers, LVS clean
+
+Estimates
+---------
+
+The SRAM model has a typical view only, so the SRAM's timing at SS and FF (derated by 10%), its leakage and its
+share of the power and IR figures are estimates. IR drop assumes ideal supplies at the block's M9 straps.
+
+Rebuild
+-------
+
+``make signoff SIGNOFF_ARGS=--record`` rebuilds everything from the checkout into ``build/`` and runs the
+sign-off and the project's own checks. ``signoff run signoff/loden_spmv.toml --release`` and the same for
+``signoff/loden_spmv_eco.toml`` then apply the release bars. ``make handoff`` collects the views.
