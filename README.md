@@ -91,8 +91,9 @@ This stands in `signoff/pending`, so release 1.1 is not signed off on it:
 - 77 SE pins of the slot clock gate copies see up to 469 ps of slew at SS against the cell's 320 ps. The tree
   stage joins each copy to its gate's branch of the scan enable tree, and no repair of the flow sees those nets,
   since `scan_en` is held by case analysis. The placement estimate read 222 ps there. The routed repair now
-  frees `scan_en` for an electrical repair on extracted parasitics and repeats until no limit is broken; that
-  change was tried on this run's routed database in one round, not in a run from an empty build folder.
+  frees `scan_en` for an electrical repair on extracted parasitics and repeats until no limit is broken. One
+  round of it without its 20% margin, on a trial build's routed database equal to the run's, took the misses
+  from 77 to 14. It has not been through a run from an empty build folder.
 
 Also open or estimated:
 
