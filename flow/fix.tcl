@@ -41,8 +41,7 @@ foreach net [$block getNets] {
 # globally with the global route stage's capacities. A route of the changed nets alone
 # stalled against the wires around them (829 markers after 64 iterations, in a trial),
 # and a repair without the global route could only resize, since rebuffering a routed net
-# needs its global route (RSZ-0074). Nets that the repair leaves alone keep their
-# extracted parasitics, and those that it changes are estimated on the global route.
+# needs its global route (RSZ-0074).
 foreach net [$block getNets] {
     if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
@@ -52,6 +51,19 @@ set_global_routing_layer_adjustment M2 0.45
 set_global_routing_layer_adjustment M3 0.30
 set_global_routing_layer_adjustment M4-M7 0.15
 global_route
+
+# Parasitics of the repair
+# Nets that the repair leaves alone keep their extracted parasitics, and those that it
+# changes are estimated on the global route. Without the estimate the resizer timed every
+# net that it made or changed on wire load models (EST-0027), that is with no wire at all:
+# in a trial on the release-1.1 routed database, the electrical repair then left six SE
+# pins at 328 ps after routing, against 320 ps. With it, its own estimate of the worst SE
+# pin (260 ps) was what it was aiming for. The SPEF is read again after the estimate, which
+# leaves slack as extracted (-24.6 ps at SS in that trial, before and after).
+estimate_parasitics -global_routing
+foreach corner {SS FF} {
+    read_spef -corner $corner $::env(SPEF)
+}
 
 # Repair
 # With both corners in one session this reads about 3 ps of setup and 1 ps of hold
