@@ -435,8 +435,11 @@ than the final extraction did. A route of the changed nets alone stalled in a tr
 after 64 iterations, and sizes alone left the unpacker's broadcast to the slot registers at -16.7 ps, where the
 repair with the global route in hand reached +10.8 ps. The electrical repair and its count were added after
 run release-1.1, whose routed design had 77 SE pins of clock gate copies up to 469 ps against the cell's 320 ps.
-Without the margin, one round on that database left 14 pins up to 19 ps over. The repair with the margin has
-not yet been through a run.
+Without the margin, one round on that database left 14 pins up to 19 ps over. With the margin, run release-1.1b
+met every limit after two rounds, and a third brought setup to +1.6 ps. Until commit d134ffa the repair session
+held no parasitic estimate, so the resizer timed the nets that it made or changed with no wire (EST-0027) and
+read its own result 14 to 24 ps better than the next extraction. The session now estimates every net on the
+global route and reads the extraction back over the estimate, so that only the changed nets carry the estimate.
 
 The hold repairs at the clock tree stage and on the routed database read the port budgets with a minimum delay
 of -10 ps in place of 0 at every input and output (``::port_hold_margin``), which asks 10 ps more of each port

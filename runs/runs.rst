@@ -120,3 +120,13 @@ writes them.
      - 0
      - 9,190
      - 68,085
+   * - release-1.1b (:doc:`release-1.1b`)
+     - 8b624c0
+     - empty build folder to GDS, ECO, hand-off, both sign-offs, SIGNOFF FAIL on a pending row that matched no miss
+     - +1.8
+     - 0
+     - +6.8
+     - 0
+     - 0
+     - 9,194
+     - 68,090

@@ -7,11 +7,14 @@ built for 1.2 GHz, with eight 256x32 SRAMs holding the 4,096-entry x segment, a 
 oldest-first bank arbiter, three multiply lanes and a 93-bit carry-save accumulator for each half of the block
 row. Software controls it over AHB-Lite. The chip places 64 instances, one per pseudo-channel.
 
-This is release 1.1, built in run release-1.1 at commit 9543479. It is not signed off. Setup and hold are met
-at every corner in both modes, and the Liberty models now pass their check, but 77 scan enable pins of the new
-clock gate copies break their slew limit after routing, so every `signoff run` of release-1.1 ends in SIGNOFF
-FAIL on the electrical check alone (below). Release 1.0 (run release-1, commit 9c6f1c8) was built and not signed
-off either.
+This is release 1.1. It is not signed off yet. Its first build, run release-1.1 at commit 9543479, met setup
+and hold at every corner in both modes, and its Liberty models passed their check, but 77 scan enable pins of
+the new clock gate copies broke their slew limit after routing, so every `signoff run` of it ended in SIGNOFF
+FAIL on the electrical check alone. Run release-1.1b (commit 8b624c0) repaired them: both designs met every
+slew and capacitance limit, and their verdicts failed only on the `signoff/pending` row for the slew, which
+matched no miss any more. The row is gone, and run release-1.1c at commit 79bf133 is the release run; it had
+not ended when this was written. The figures below are those of release-1.1 unless a row names another run.
+Release 1.0 (run release-1, commit 9c6f1c8) was built and not signed off either.
 
 ![recovered design of release-1.1, every standard cell coloured by unit](runs/release-1.1.png)
 
@@ -32,7 +35,7 @@ are on the south edge and the clock, reset and scan pins on the north.
 | outline | 3:2, 54% starting utilization, die at most 22,830 um2 | 179.28 x 118.80 um core, die 22,605 um2 | release-1.1, 9543479 |
 | size | about 50,000 placed cells | 68,085 placed cells at LANES = 3 | release-1.1, 9543479 |
 | routing | M2 to M7 signals, M8 and M9 power | 0 router and 0 DRC markers, LVS clean | release-1.1, 9543479 |
-| electrical | Liberty and SDC limits | **77 SE pins of clock gate copies at up to 469 ps of slew, against 320 ps** | release-1.1, 9543479 |
+| electrical | Liberty and SDC limits | met at SS, TT and FF in both modes (release-1.1: 77 SE pins of clock gate copies at up to 469 ps of slew, against 320 ps) | release-1.1b, 8b624c0 |
 | clock | port registers within 30 ps of the mean (plan), 41.65 ps (signoff) | 23.2 ps; register skew 72 ps; tree pins at most 64.8 ps of slew at SS against 80 ps | release-1.1, 9543479 |
 | clock gate enables | setup met at SS | worst of 101 gates +12.7 ps (release-1: -2.5 ps) | release-1.1, 9543479 |
 | hold buffers | reported | 2,567, of them 71 on shift paths | release-1.1, 9543479 |
@@ -58,7 +61,12 @@ missed setup by 2.2 ps at SS, and the Liberty models read up to 60 ps optimistic
   behind 62 um of port wire (78.4 ps of slew at SS in release-1, against 80 ps).
 - Routed repair. The repair on the routed database now goes in rounds on extracted wires, timed one corner a
   session as signoff times them, and it routes the whole design again after each repair. Release-1's single
-  repair read its rerouted nets 9 ps better than the final extraction.
+  repair read its rerouted nets 9 ps better than the final extraction. The nets that a repair changes are
+  estimated on the global route; before commit d134ffa they were timed without wire.
+- Scan enable slew. The clock gate copies joined the scan enable tree, whose nets no repair saw while case
+  analysis held `scan_en`, and run release-1.1 found 77 SE pins at up to 469 ps of slew against 320 ps. Each
+  routed repair round now starts with an electrical repair with `scan_en` free, 20% under the limit, and the
+  rounds go on until no slew or capacitance limit is broken.
 - Timing sessions. The flow reads the kit's clock gate Liberty without the fall arc's condition, as signoff
   does. With it, shift mode lost the gated registers' clock arrivals, and our reports read hold at the scan
   inputs 6.6 ps away from signoff's. They now agree within 0.01 ps.
@@ -86,14 +94,10 @@ RTL freeze is declared at commit 8e52131, the last commit that changed `rtl/`.
 
 ## Open and estimated
 
-This stands in `signoff/pending`, so release 1.1 is not signed off on it:
-
-- 77 SE pins of the slot clock gate copies see up to 469 ps of slew at SS against the cell's 320 ps. The tree
-  stage joins each copy to its gate's branch of the scan enable tree, and no repair of the flow sees those nets,
-  since `scan_en` is held by case analysis. The placement estimate read 222 ps there. The routed repair now
-  frees `scan_en` for an electrical repair on extracted parasitics and repeats until no limit is broken. One
-  round of it without its 20% margin, on a trial build's routed database equal to the run's, took the misses
-  from 77 to 14. It has not been through a run from an empty build folder.
+`signoff/pending` lists nothing. Release 1.1 is signed off only once run release-1.1c's release runs end in
+SIGNOFF PASS. Run release-1.1b met every electrical limit, with setup at +1.8 ps at SS and hold at +6.8 ps at FF
+in the recovered design (`runs/release-1.1b.rst`); run release-1.1c adds the repair's global-route estimate of
+the nets that it changes (commit d134ffa).
 
 Also open or estimated:
 
