@@ -8,11 +8,13 @@ integration are those that ``make handoff`` collected from its recovered databas
 ``MANIFEST`` of checksums). What the ports and registers do is in the loden-spmv interface document, and what
 the chip needs beyond the views is in the loden-spmv integration notes.
 
-Release 1.1 is not signed off on one item, which stands in ``signoff/pending``. 77 SE pins of the slot clock
-gate copies see up to 469 ps of slew at SS, against the cell's limit of 320 ps. These pins carry the scan enable,
-which is held at 0 in functional operation and switches only between shift and capture in test, where every
-setup path has at least 608 ps of slack at 200 MHz. The limit is broken all the same, and the release is not
-signed off on it. Setup and hold are met at SS, TT and FF in both modes.
+Release 1.1 is not signed off yet. In run release-1.1, 77 SE pins of the slot clock gate copies saw up to 469
+ps of slew at SS, against the cell's limit of 320 ps, and every verdict failed on that alone. These pins carry
+the scan enable, which is held at 0 in functional operation and switches only between shift and capture in test.
+The routed repair now repairs those nets too, and run release-1.1b (commit 8b624c0) met every slew and
+capacitance limit in both designs, with setup at +1.8 ps at SS and hold at +6.8 ps at FF after recovery. Its
+verdicts failed only on the ``signoff/pending`` row for the slew, which no miss matched any more; the row is
+gone. Run release-1.1c, at commit 79bf133, is the release run. The figures below are those of release-1.1.
 
 Changes from 1.0
 ----------------
@@ -27,6 +29,8 @@ Changes from 1.0
   are within 8 ps of flat timing at every port and on the safe side. The 1.0 models read up to 60 ps optimistic.
 - The routed repair works in rounds on extracted wires and routes the whole design again after each repair.
 - The hold repairs give every port path 10 ps of its own hold margin.
+- The routed repair repairs slew and capacitance with the scan enable free, and estimates the nets that it
+  changes on the global route.
 
 Figures
 -------
