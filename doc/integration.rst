@@ -8,7 +8,9 @@ and registers is specified in the loden-spmv interface document. These notes giv
 side that the chip needs and cannot read from the views.
 
 The figures are those of run release-1.1 (commit 9543479), the run behind release 1.1, and are of the recovered
-design as its sign-off configuration ``loden_spmv_eco`` reported them, unless a table names another run.
+design as its sign-off configuration ``loden_spmv_eco`` reported them, unless a table names another run. The
+tables of pins, clock arrival, port margins, power, leakage, IR drop and scan chains are those that
+``doc/integration_tables.py`` prints from the run's build folder, and the prose figures around them are not.
 
 Outline and pins
 ----------------
