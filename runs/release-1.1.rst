@@ -10,8 +10,8 @@ How it ran
 
 ``make signoff SIGNOFF_ARGS=--record JOBS=7 NUM_CORES=8`` ran once, uninterrupted, in a clean clone of commit
 9543479 with ``build`` pointing at an empty folder. Then ``signoff run --release`` ran on both configurations
-in the same clone. The sign-off runs were made outside the project's own checkout, where ``../shared`` does not
-exist, so their lock check had nothing to compare and reads not applicable. ``signoff run --only lock`` in the
+in the same clone. The sign-off runs were made in a clone that has no original of the locked limits beside
+it, so their lock check had nothing to compare and reads not applicable. ``signoff run --only lock`` in the
 project's checkout passed at the same commit.
 
 Five earlier starts of the same command were stopped before they reached the routed repair, each when a trial

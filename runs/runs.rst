@@ -130,3 +130,13 @@ writes them.
      - 0
      - 9,194
      - 68,090
+   * - release-1.1c (:doc:`release-1.1c`)
+     - 343578b
+     - empty build folder to GDS, ECO, hand-off, both sign-offs with record and release, SIGNOFF PASS
+     - +3.1
+     - 0
+     - +10.3
+     - 0
+     - 0
+     - 9,193
+     - 68,083
