@@ -7,7 +7,7 @@ edge to the solver's vector unit, and is controlled over AHB-Lite from the south
 and registers is specified in the loden-spmv interface document. These notes give the physical and electrical
 side that the chip needs and cannot read from the views.
 
-The figures are those of run release-1.1 (commit 9543479), the run behind release 1.1, and are of the recovered
+The figures are those of run release-1.1c (commit 343578b), the run that signed release 1.1 off, and are of the recovered
 design as its sign-off configuration ``loden_spmv_eco`` reported them, unless a table names another run. The
 tables of pins, clock arrival, port margins, power, leakage, IR drop and scan chains are those that
 ``doc/integration_tables.py`` prints from the run's build folder, and the prose figures around them are not.
@@ -24,7 +24,7 @@ Each signal pin is a rectangle of 0.024 by 0.3 um that touches the outline. Pins
 on M4 tracks, and pins on the north and south edges on M5 tracks, both at a track pitch of 0.048 um. The stream
 handshake and beat-type pins sit near the middle of their edge, 59.8 to 63.3 um from the south edge.
 
-.. list-table:: Signal pins, from the abstract of run release-1.1 (positions along the edge from the south-west corner)
+.. list-table:: Signal pins, from the abstract of run release-1.1c (positions along the edge from the south-west corner)
    :header-rows: 1
    :widths: 10 44 8 8 30
 
@@ -67,7 +67,7 @@ handshake and beat-type pins sit near the middle of their edge, 59.8 to 63.3 um 
 Layers and keep-out
 -------------------
 
-The block routes its signals on M1 to M7 (its wires are on M2 to M7, and the sign-off of release-1.1 found no
+The block routes its signals on M1 to M7 (its wires are on M2 to M7, and the sign-off of release-1.1c found no
 signal net above M7) and uses M8 and M9 for its supply grid only. The abstract obstructs M1 to M9 and the
 threshold-voltage layers over the whole outline. The chip therefore routes nothing over the macro on M1 to M9,
 and may use only V9 and Pad above it. That is also the way its supply grid reaches the block's M9 straps.
@@ -141,7 +141,7 @@ each other, and the chip needs no phase relation between them. The port budgets 
 arrival at the block's registers, not from the clock pin. The chip must therefore balance the registers that
 face each interface to the arrival at the block's clock pin plus the mean insertion below, at SS and at FF.
 
-.. list-table:: Clock arrival at the register clock pins from the clock pin (ps), run release-1.1, with
+.. list-table:: Clock arrival at the register clock pins from the clock pin (ps), run release-1.1c, with
    BUFx4_ASAP7_75t_R driving the pin
    :header-rows: 1
    :widths: 12 12 12 12 12 20 20
@@ -155,50 +155,50 @@ face each interface to the arrival at the block's clock pin plus the mean insert
      - port registers
    * - clk
      - SS
-     - 302.7
-     - 327.7
-     - 375.1
-     - 23.2
+     - 304.8
+     - 328.3
+     - 367.9
+     - 20.6
      - 363
    * - clk
      - TT
-     - 224.8
-     - 244.5
-     - 284.2
-     - 18.0
+     - 226.5
+     - 244.9
+     - 279.4
+     - 15.7
      - 363
    * - clk
      - FF
-     - 181.3
-     - 197.6
-     - 233.3
-     - 15.8
+     - 182.6
+     - 198.0
+     - 229.8
+     - 14.6
      - 363
    * - hclk
      - SS
-     - 84.3
-     - 86.5
-     - 91.7
-     - 3.0
+     - 84.5
+     - 86.8
+     - 92.0
+     - 2.7
      - 93
    * - hclk
      - TT
-     - 62.4
-     - 64.5
-     - 68.6
-     - 2.2
+     - 62.5
+     - 64.8
+     - 68.8
+     - 2.3
      - 93
    * - hclk
      - FF
-     - 50.3
-     - 52.5
-     - 55.9
-     - 2.2
+     - 50.4
+     - 52.7
+     - 56.1
+     - 2.3
      - 93
 
 A port register is one that a port path starts or ends at. The specification plans the port registers within
-30 ps of the mean, and signoff holds them within 5% of the period (41.65 ps). At 23.2 ps at SS the release is
-inside both. The skew over all 8,728 clk registers is 72.4 ps at SS.
+30 ps of the mean, and signoff holds them within 5% of the period (41.65 ps). At 20.6 ps at SS the release is
+inside both. The skew over all 8,728 clk registers is 63.1 ps at SS (signoff's clock skew).
 
 The Liberty views also carry each tree, as ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs on ``clk``
 and ``hclk``. They are written behind the BUFx4 driver, with the 5% derates and a further 4 ps each way, so
@@ -246,7 +246,7 @@ hold margin counts from the zero minimum delay. On an input it is how much earli
 the chip's data may change, and on an output it is how much hold the chip's receiving register may need
 beyond that arrival.
 
-.. list-table:: Port margins in functional mode (ps), run release-1.1, recovered design
+.. list-table:: Port margins in functional mode (ps), run release-1.1c, recovered design
    :header-rows: 1
    :widths: 22 6 9 9 9 9 9 9 18
 
@@ -262,90 +262,90 @@ beyond that arrival.
    * - matrix stream (west)
      - in
      - 3.1
-     - 92.0
-     - 138.0
-     - 75.7
-     - 46.0
-     - 26.5
-     - ``s_axis_tdata[226]``, ``s_axis_tdata[177]``
+     - 92.8
+     - 138.9
+     - 75.6
+     - 46.8
+     - 27.5
+     - ``s_axis_tdata[213]``, ``s_axis_tdata[47]``
    * - matrix stream (west)
      - out
-     - 77.8
-     - 137.1
-     - 171.2
-     - 160.7
-     - 107.6
-     - 77.2
+     - 80.7
+     - 138.9
+     - 172.7
+     - 158.2
+     - 104.2
+     - 74.0
      - ``s_axis_tready``
    * - result stream (east)
      - in
-     - 10.2
-     - 110.4
-     - 151.9
-     - 79.6
-     - 51.8
-     - 37.4
+     - 44.6
+     - 127.7
+     - 163.2
+     - 30.1
+     - 22.0
+     - 13.8
      - ``m_axis_tready``
    * - result stream (east)
      - out
-     - 138.8
-     - 231.0
-     - 285.2
-     - 100.4
-     - 66.2
-     - 46.2
+     - 133.7
+     - 226.4
+     - 281.0
+     - 101.2
+     - 65.8
+     - 45.7
      - ``m_axis_tvalid``, ``m_axis_tdata[35]``
    * - AHB-Lite (south)
      - in
-     - 73.0
-     - 329.4
-     - 470.7
-     - 75.2
+     - 73.8
+     - 330.1
+     - 471.1
+     - 74.9
      - 45.6
      - 31.5
      - ``haddr[2]``, ``hresetn``
    * - AHB-Lite (south)
      - out
      - 618.7
-     - 688.0
-     - 727.1
+     - 687.9
+     - 727.2
      - 117.0
-     - 75.1
-     - 50.9
+     - 75.0
+     - 50.8
      - ``hrdata[31]``, ``hrdata[22]``
    * - ``rst_n`` (north)
      - in
-     - 12.5
-     - 117.8
-     - 175.8
+     - 11.9
+     - 118.4
+     - 176.5
      -
      -
      -
      - no hold check
    * - scan (north)
      - in
-     - 89.7
-     - 169.1
-     - 206.4
-     - 46.5
-     - 34.9
-     - 22.5
-     - ``scan_in[1]``, ``scan_in[0]``
+     - 113.2
+     - 173.7
+     - 210.6
+     - 42.9
+     - 33.0
+     - 26.1
+     - ``scan_in[5]``, ``scan_in[9]``
    * - scan (north)
      - out
-     - 38.7
-     - 132.8
-     - 189.4
-     - 119.5
-     - 80.7
-     - 58.0
+     - 45.8
+     - 140.0
+     - 196.1
+     - 127.6
+     - 85.5
+     - 61.4
      - ``scan_out[4]``, ``scan_out[13]``
 
-The smallest setup margins are at SS on ``s_axis_tdata[226]`` (3.1 ps), ``m_axis_tready`` (10.2 ps) and
-``rst_n`` (12.5 ps). The flow repairs every port path for 10 ps of hold margin, and the smallest at FF is on
-``scan_in[0]`` (22.5 ps), whose path runs through the port buffer to the first flop of chain 0. Over the whole
-block the worst setup path at SS is that of ``s_axis_tdata[226]``, and the worst hold slack at FF is 9.6 ps, at
-an SRAM address input. The ``rst_n`` figure is its margin against the one-period bound, since the synchronizer
+The smallest setup margins are at SS on ``s_axis_tdata[213]`` (3.1 ps), ``rst_n`` (11.9 ps) and
+``m_axis_tready`` (44.6 ps). The flow repairs every port path for 10 ps of hold margin, and the smallest at FF is on
+``m_axis_tready`` (13.8 ps). Over the whole block the worst setup path at SS is that of ``s_axis_tdata[213]``,
+and the worst hold slack at FF is 10.3 ps, on the scan connection from ``u_stream_in.capture_beat_q[0]`` to the
+SI pin of ``u_stream_in.capture_beat_q[11]``, which is timed in both modes. The ``rst_n`` figure is its margin against the one-period bound, since the synchronizer
 retimes both of its edges.
 
 Release 1.1 is not signed off, because the SE pins of 77 clock gate copies, which the scan enable drives, see up
@@ -376,7 +376,7 @@ at 1.2 GHz and 600 MHz, at TT (0.70 V). The activity comes from a simulation wit
 power is left out. Each SRAM counts its Liberty power (3.38 mW on this workload) plus the 1.0 mW that the
 specification adds for the IR analysis, and that addition is part of the total.
 
-.. list-table:: Power at TT on the banded workload (mW), run release-1.1, recovered design
+.. list-table:: Power at TT on the banded workload (mW), run release-1.1c, recovered design
    :header-rows: 1
    :widths: 50 25 25
 
@@ -385,9 +385,9 @@ specification adds for the IR analysis, and that addition is part of the total.
      - 64 instances
    * - total
      - 78.82
-     - 5,044
+     - 5,045
    * - dynamic (total less leakage)
-     - 77.73
+     - 77.74
      - 4,975
    * - leakage
      - 1.08
@@ -399,7 +399,7 @@ specification adds for the IR analysis, and that addition is part of the total.
      - 0.05
      - 3.4
    * - clock network
-     - 9.81
+     - 9.82
      - 628
    * - SRAM addition in the total (8 x 1.0 mW)
      - 8.00
@@ -408,7 +408,7 @@ specification adds for the IR analysis, and that addition is part of the total.
 The leakage recovery report gives the leakage at the slow corner too. The SRAM has a typical view only, and its
 1.03 mW stands at both corners.
 
-.. list-table:: Leakage after recovery (mW), run release-1.1, from the recovery ECO's report
+.. list-table:: Leakage after recovery (mW), run release-1.1c, from the recovery ECO's report
    :header-rows: 1
    :widths: 50 25 25
 
@@ -433,7 +433,7 @@ Drops at the block and at the chip add. We take the 2.5% as the total from the c
 block. The block keeps the drop that it was measured at, and the chip's drop to the block's M9 straps must stay
 within the rest.
 
-.. list-table:: IR drop per rail at 0.70 V, run release-1.1, recovered design
+.. list-table:: IR drop per rail at 0.70 V, run release-1.1c, recovered design
    :header-rows: 1
    :widths: 12 22 22 22 22
 
@@ -444,9 +444,9 @@ within the rest.
      - left for the chip
    * - VDD
      - 2.5% (17.5 mV)
-     - 1.19% (8.35 mV)
+     - 1.19% (8.36 mV)
      - SRAM of bank 2
-     - 1.31% (9.15 mV)
+     - 1.31% (9.14 mV)
    * - VSS
      - 2.5% (17.5 mV)
      - 1.20% (8.38 mV)
@@ -465,7 +465,7 @@ registers are ASAP7 SDFH scan flops, which have only an inverted output (QN). Ea
 flop's SI, so the k-th flop from ``scan_in`` (k from 0) holds the shifted bit inverted k times, and a chain of
 odd length inverts from ``scan_in`` to ``scan_out``.
 
-.. list-table:: Scan chains, run release-1.1
+.. list-table:: Scan chains, run release-1.1c
    :header-rows: 1
    :widths: 15 12 18 15 40
 
@@ -498,7 +498,7 @@ SRAMs have no test access, and the chains cover the registers around them.
 
 The chain order can be traced in the netlist. The stitch stage also lists it, with each chain's length and
 inversion, in ``scan_chains.json`` beside the closed database, which is not one of the hand-off views. In
-release-1.1 a shift was simulated through all 16 chains of the recovered database (8,970 flops).
+release-1.1c a shift was simulated through all 16 chains of the recovered database (8,970 flops).
 
 SRAM model
 ----------

@@ -440,6 +440,10 @@ met every limit after two rounds, and a third brought setup to +1.6 ps. Until co
 held no parasitic estimate, so the resizer timed the nets that it made or changed with no wire (EST-0027) and
 read its own result 14 to 24 ps better than the next extraction. The session now estimates every net on the
 global route and reads the extraction back over the estimate, so that only the changed nets carry the estimate.
+In run release-1.1c, the first with the estimate, one electrical repair met every limit, two repair rounds
+brought setup to +4.9 ps, and signoff read +4.92 ps. In that run the two-corner session read round 2's
+database 5.3 ps better than the one-corner session, more than the 3 ps above; the margin of 15 ps still
+covered it.
 
 The hold repairs at the clock tree stage and on the routed database read the port budgets with a minimum delay
 of -10 ps in place of 0 at every input and output (``::port_hold_margin``), which asks 10 ps more of each port

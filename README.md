@@ -7,18 +7,17 @@ built for 1.2 GHz, with eight 256x32 SRAMs holding the 4,096-entry x segment, a 
 oldest-first bank arbiter, three multiply lanes and a 93-bit carry-save accumulator for each half of the block
 row. Software controls it over AHB-Lite. The chip places 64 instances, one per pseudo-channel.
 
-This is release 1.1. It is not signed off yet. Its first build, run release-1.1 at commit 9543479, met setup
-and hold at every corner in both modes, and its Liberty models passed their check, but 77 scan enable pins of
-the new clock gate copies broke their slew limit after routing, so every `signoff run` of it ended in SIGNOFF
-FAIL on the electrical check alone. Run release-1.1b (commit 8b624c0) repaired them: both designs met every
-slew and capacitance limit, and their verdicts failed only on the `signoff/pending` row for the slew, which
-matched no miss any more. The row is gone, and run release-1.1c at commit 79bf133 is the release run; it had
-not ended when this was written. The figures below are those of release-1.1 unless a row names another run.
-Release 1.0 (run release-1, commit 9c6f1c8) was built and not signed off either.
+This is release 1.1, signed off. Run release-1.1c built it at commit 343578b from an empty build folder, and
+every `signoff run` of it, with `--record` and with `--release`, on the closed design and on the recovered one,
+ended in SIGNOFF PASS; every own check passed too (`runs/release-1.1c.rst`). Two earlier builds of 1.1 did not
+sign off: run release-1.1 (commit 9543479) broke the slew limit at 77 scan enable pins of the new clock gate
+copies, and run release-1.1b (commit 8b624c0), which repaired them, still failed on the `signoff/pending` row
+for that miss. The figures below are those of release-1.1c. Release 1.0 (run release-1, commit 9c6f1c8) was
+built and not signed off.
 
-![recovered design of release-1.1, every standard cell coloured by unit](runs/release-1.1.png)
+![recovered design of release-1.1c, every standard cell coloured by unit](runs/release-1.1c.png)
 
-The picture is the recovered design of run release-1.1, west edge on the left, with every standard cell coloured
+The picture is the recovered design of run release-1.1c, west edge on the left, with every standard cell coloured
 by the unit it serves and the eight SRAMs in dark grey. The matrix stream enters at the west, the x store stands
 in two rows of four SRAMs in the middle, and the lanes, reduction and output stage run to the east. The AHB pins
 are on the south edge and the clock, reset and scan pins on the north.
@@ -27,23 +26,23 @@ are on the south edge and the clock, reset and scan pins on the north.
 
 | target | specification | measured (recovered design unless named) | run, commit |
 | --- | --- | --- | --- |
-| clk setup at SS, func | 833 ps, WNS >= 0 | +3.1 ps (closed design +3.0 ps) | release-1.1, 9543479 |
-| hold at FF | WNS >= 0 | +9.6 ps (func and shift); closed design +5.3 ps | release-1.1, 9543479 |
-| scan shift at 200 MHz, 16 chains | met | setup +608 ps at SS; 8,970 flops flushed in simulation | release-1.1, 9543479 |
-| banded throughput (3 lanes) | 2.4 blocks per cycle | 2.9994 | release-1.1, 9543479 |
-| random-column throughput (3 lanes) | 1.875 blocks per cycle | 2.708 | release-1.1, 9543479 |
-| outline | 3:2, 54% starting utilization, die at most 22,830 um2 | 179.28 x 118.80 um core, die 22,605 um2 | release-1.1, 9543479 |
-| size | about 50,000 placed cells | 68,085 placed cells at LANES = 3 | release-1.1, 9543479 |
-| routing | M2 to M7 signals, M8 and M9 power | 0 router and 0 DRC markers, LVS clean | release-1.1, 9543479 |
-| electrical | Liberty and SDC limits | met at SS, TT and FF in both modes (release-1.1: 77 SE pins of clock gate copies at up to 469 ps of slew, against 320 ps) | release-1.1b, 8b624c0 |
-| clock | port registers within 30 ps of the mean (plan), 41.65 ps (signoff) | 23.2 ps; register skew 72 ps; tree pins at most 64.8 ps of slew at SS against 80 ps | release-1.1, 9543479 |
-| clock gate enables | setup met at SS | worst of 101 gates +12.7 ps (release-1: -2.5 ps) | release-1.1, 9543479 |
-| hold buffers | reported | 2,567, of them 71 on shift paths | release-1.1, 9543479 |
-| power | reported | 78.82 mW at TT on the banded workload, 1.08 mW of it leakage; 5.04 W for 64 instances | release-1.1, 9543479 |
-| IR drop | 2.5% per rail | 1.20%, supplies ideal at the M9 pins | release-1.1, 9543479 |
-| Vt mix after recovery | >= 30% RVT, <= 32% SLVT | 48.6% RVT, 0.6% SLVT (4.3% RVT before) | release-1.1, 9543479 |
-| leakage recovery | TT leakage before and after | standard cells 0.0758 to 0.0504 mW; SRAMs 1.031 mW | release-1.1, 9543479 |
-| Liberty models | within 8 ps of flat timing (specification) | within 8 ps and on the safe side, late and early models at SS and FF | release-1.1, 9543479 |
+| clk setup at SS, func | 833 ps, WNS >= 0 | +3.1 ps (closed design +4.9 ps) | release-1.1c, 343578b |
+| hold at FF | WNS >= 0 | +10.3 ps (func and shift); closed design +9.2 ps | release-1.1c, 343578b |
+| scan shift at 200 MHz, 16 chains | met | setup +610 ps at SS; 8,970 flops flushed in simulation | release-1.1c, 343578b |
+| banded throughput (3 lanes) | 2.4 blocks per cycle | 2.9994 | release-1.1c, 343578b |
+| random-column throughput (3 lanes) | 1.875 blocks per cycle | 2.708 | release-1.1c, 343578b |
+| outline | 3:2, 54% starting utilization, die at most 22,830 um2 | 179.28 x 118.80 um core, die 22,605 um2 | release-1.1c, 343578b |
+| size | about 50,000 placed cells | 68,083 placed cells at LANES = 3 | release-1.1c, 343578b |
+| routing | M2 to M7 signals, M8 and M9 power | 0 router and 0 DRC markers, LVS clean | release-1.1c, 343578b |
+| electrical | Liberty and SDC limits | met at SS, TT and FF in both modes (release-1.1: 77 SE pins of clock gate copies at up to 469 ps of slew, against 320 ps) | release-1.1c, 343578b |
+| clock | port registers within 30 ps of the mean (plan), 41.65 ps (signoff) | 20.6 ps; register skew 63.1 ps; tree pins at most 76.1 ps of slew at SS against 80 ps | release-1.1c, 343578b |
+| clock gate enables | setup met at SS | worst of 101 gates +18.7 ps closed, +19.0 ps recovered (release-1: -2.5 ps) | release-1.1c, 343578b |
+| hold buffers | reported | 2,546, of them 71 on shift paths | release-1.1c, 343578b |
+| power | reported | 78.82 mW at TT on the banded workload, 1.08 mW of it leakage; 5.04 W for 64 instances | release-1.1c, 343578b |
+| IR drop | 2.5% per rail | 1.20%, supplies ideal at the M9 pins | release-1.1c, 343578b |
+| Vt mix after recovery | >= 30% RVT, <= 32% SLVT | 48.6% RVT, 0.6% SLVT (4.3% RVT before) | release-1.1c, 343578b |
+| leakage recovery | TT leakage before and after | standard cells 0.0760 to 0.0506 mW; SRAMs 1.031 mW | release-1.1c, 343578b |
+| Liberty models | within 8 ps of flat timing (specification) | within 8 ps and on the safe side, late and early models at SS and FF | release-1.1c, 343578b |
 
 ## What changed since 1.0
 
@@ -79,25 +78,23 @@ missed setup by 2.2 ps at SS, and the Liberty models read up to 60 ps optimistic
 
 ## What passed
 
-Run release-1.1 (`runs/release-1.1.rst`) built the design from an empty build folder in a clean clone, with the
-leakage recovery ECO and the hand-off views, and ran `signoff` whole on both configurations, once with
-`--record` and once with `--release`. On both designs every check passed but `electrical` (lock, antenna,
-rebuilt and levels have nothing to judge there), among them slack at every corner and mode, the die-area goal,
-gatesim, equiv with the split clock gates, crossings, power, IR, DRC, LVS, 29 of 30 mutants caught, coverage of
-99.3% of lines and 98.0% of branches, and the planted faults. `signoff run --only lock` passed in the project's
-checkout, whose locked files are those of the release commit. Every own check passed: the hand-off build, the
-scan shift simulation, the four-state reset simulation, the clock gate monitor on the RTL, and on the recovered
-database the floorplan check, the clock-tree measurement with port register skew, the Vt count, the Liberty
-models against flat timing and the LEF check.
+Run release-1.1c (`runs/release-1.1c.rst`) built the design from an empty build folder in a clean clone of
+commit 343578b, with the leakage recovery ECO and the hand-off views, and ran `signoff` whole on both
+configurations, once with `--record` and once with `--release`. All four runs ended in SIGNOFF PASS (lock,
+antenna, rebuilt and levels have nothing to judge there, and frozen on the closed design): slack at every corner
+and mode, electrical, the die-area goal, gatesim, equiv with the split clock gates, crossings, power, IR, DRC,
+LVS, 29 of 30 mutants caught, coverage of 99.3% of lines and 98.0% of branches, the planted faults and the record
+check against `runs/signoff.csv`. `signoff run --only lock` passed in the project's checkout, whose locked files
+are those of the release commit. Every own check passed: the hand-off build, the scan shift simulation, the
+four-state reset simulation, the clock gate monitor on the RTL, and on the recovered database the floorplan
+check, the clock-tree measurement with port register skew, the Vt count, the Liberty models against flat timing
+and the LEF check.
 
 RTL freeze is declared at commit 8e52131, the last commit that changed `rtl/`.
 
 ## Open and estimated
 
-`signoff/pending` lists nothing. Release 1.1 is signed off only once run release-1.1c's release runs end in
-SIGNOFF PASS. Run release-1.1b met every electrical limit, with setup at +1.8 ps at SS and hold at +6.8 ps at FF
-in the recovered design (`runs/release-1.1b.rst`); run release-1.1c adds the repair's global-route estimate of
-the nets that it changes (commit d134ffa).
+`signoff/pending` lists nothing, and release 1.1 is signed off in run release-1.1c.
 
 Also open or estimated:
 
@@ -112,13 +109,19 @@ Also open or estimated:
   specification's clocks and resets section shows that no access sequence that keeps to the interface reaches it.
 - The Liberty check covers a 5 fF output load. At 40 fF at SS the late model's hclk outputs read up to 1.2 ps
   early on the release-1 views. The integration notes say which arcs.
-- The design has 68,085 placed cells, above the planned 50,000, at three lanes, the fewest that the
+- The design has 68,083 placed cells, above the planned 50,000, at three lanes, the fewest that the
   specification accepts.
 - The ECO's per-cell pass did not run, since its bulk pass reached the target.
 - The scan shift fault reads the chain description of the closed design (`build/flow/scan_chains.json`), which
   the ECO keeps as it is.
-- The routed repair needed two rounds, each of which routes the whole design again (about 30 minutes a round).
-  Five earlier starts of the release run were stopped early, and `runs/release-1.1.rst` lists why.
+- The routed repair needed two rounds, each of which routes the whole design again (77 minutes for both in
+  release-1.1c). Its repair session, which holds SS and FF together, read the second round's database 5.3 ps
+  better than the one-corner session that judges the round did (`runs/release-1.1c.rst`), where the
+  specification states about 3 ps; why it was larger there was not looked into.
+- The worst clock tree pin reads 76.1 ps of slew at SS (`clkload137/A`), 3.9 ps under the 80 ps limit; in
+  release-1.1 the worst was 64.8 ps.
+- Five earlier starts of release 1.1's first run were stopped early (`runs/release-1.1.rst` lists why), and a
+  start of release-1.1c's command at commit 79bf133 was lost with its machine.
 
 ## Rebuild and hand off
 
@@ -142,8 +145,9 @@ the hand-off views, runs `signoff run` whole on `signoff/loden_spmv.toml` (the c
 the project's own checks: the scan shift simulation, the four-state reset simulation, the clock gate monitor,
 the floorplan check, the clock-tree measurement, the Vt count, the Liberty models against flat timing and the LEF abstract against the
 routed database. An own check that fails counts only where `signoff/pending` lists it. From an empty build
-folder the flow took about two hours in release-1.1 at NUM_CORES = 8, of it 56 minutes in the routed repair's
-two rounds, the ECO, views and hand-off another 10 minutes, and each `signoff run` about 11 minutes.
+folder `make signoff` took 3 h 20 min in release-1.1c at NUM_CORES = 8 and JOBS = 7: 52 minutes to the routed
+database, 77 minutes in the routed repair's two rounds, about 25 minutes for the final stage, the ECO, the views
+and the hand-off, about 19 minutes for each `signoff run`, and 10 minutes for the own checks.
 A release is `make signoff SIGNOFF_ARGS=--record` followed by `signoff run --release` on each configuration,
 since `signoff` compares a release with the recorded figures.
 
