@@ -7,7 +7,7 @@ CONFIG = signoff/loden_spmv.toml
 ECO_CONFIG = signoff/loden_spmv_eco.toml
 SIGNOFF_DIR = build/signoff
 
-.PHONY: help ci model cases cases-check bench function early check-floorplan signoff clean
+.PHONY: help ci model cases cases-check bench function early check-floorplan signoff power-random power-breakdown clean
 
 help:
 	@echo "make ci              what CI runs: model, cases, reset and clock gate simulations, bench, mutants and coverage, flow to global placement, early sign-off, floorplan check"
@@ -24,6 +24,8 @@ help:
 	@echo "make clock-gates     every clock gate quiet with its enable low, running under scan_en, on the bench's runs"
 	@echo "make scan-shift      scan shift simulation through every chain of the stitched database"
 	@echo "make gate-enables    the worst enable path of every clock gate at SS (ROUTED=database with its SPEF beside it)"
+	@echo "make power-random    signoff's power check of the recovered design on the random-column workload"
+	@echo "make power-breakdown power by group, unit and register group (POWER_RUN=loden_spmv_eco or power_random)"
 
 include flow/flow.mk
 include flow/backend.mk
@@ -86,10 +88,29 @@ signoff: flow-final eco-views
 	$(MAKE) gate-enables ROUTED=$(FLOW_DIR)/6_final.odb
 	$(MAKE) gate-enables ROUTED=$(ECO_DIR)/6_final.odb
 	$(MAKE) vt-mix VT_ARGS=--report-only
+	$(MAKE) power-breakdown POWER_RUN=loden_spmv_eco
+	$(MAKE) power-random
+	$(MAKE) power-breakdown POWER_RUN=power_random
 	@$(call OWN_CHECK,vt_mix,$(MAKE) vt-mix ROUTED=$(ECO_DIR)/6_final.odb)
 	@$(call OWN_CHECK,liberty,$(MAKE) check-liberty)
 	@$(call OWN_CHECK,lef,$(MAKE) check-lef)
 	@if [ -s $(FAILED) ]; then echo "make signoff: failed: $$(tr '\n' ' ' < $(FAILED))"; exit 1; fi
+
+# Power of the recovered design on the random-column workload, reported beside the banded figure
+power-random:
+	signoff run $(ECO_CONFIG) -j $(JOBS) --only power -D workload=test=random_columns --out $(SIGNOFF_DIR)/power_random
+
+# Breakdown of a power run's figure, on the activity and parasitics that signoff recorded for it
+POWER_RUN ?= loden_spmv_eco
+POWER_DIR = build/power
+
+power-breakdown:
+	@mkdir -p $(POWER_DIR)
+	env SDC=constraints/func.sdc ODB=$(ECO_DIR)/6_final.odb SPEF=$(SIGNOFF_DIR)/$(POWER_RUN)/parasitics/TT.spef \
+	    ACTIVITY=$(SIGNOFF_DIR)/$(POWER_RUN)/activity/activity.tcl OUT=$(POWER_DIR)/$(POWER_RUN).tsv \
+	    openroad -exit flow/power.tcl > $(POWER_DIR)/$(POWER_RUN).log
+	$(PYTHON) flow/power_breakdown.py --cells $(POWER_DIR)/$(POWER_RUN).tsv --units $(ECO_DIR)/units.json \
+	    --report $(SIGNOFF_DIR)/$(POWER_RUN)/report.json --out $(POWER_DIR)/$(POWER_RUN).rst
 
 clean:
 	rm -rf build/*

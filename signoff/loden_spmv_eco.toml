@@ -4,11 +4,23 @@ design = "design.json"
 
 [vars]
 flow = "build/eco"
+# the run whose activity gives power; make power-random sets test=random_columns
+workload = "test=banded_workload"
 
 [files]
 synth = "build/flow/synth.v"
 odb = "$flow/6_final.odb"
 gds = "$flow/6_final.gds"
+
+[power]
+workload = "$workload"
+
+# Dynamic power recovery of release 1.2: the standard cells at TT on the banded workload, 10% below
+# release-1.1c's 43.81 mW
+[[goal]]
+figure = "standard_cell_power_mw"
+value = "power_mw - macro_power_mw"
+max = 39.4
 
 [frozen]
 start = "build/flow/6_final.odb"
