@@ -73,6 +73,7 @@ module loden_spmv
     .clk(clk),
     .rst_port(rst_port),
     .rst_core(rst_core),
+    .test_enable(scan_en),
     .enable(enable),
     .s_axis_tdata(s_axis_tdata),
     .s_axis_tuser(s_axis_tuser),
@@ -107,6 +108,7 @@ module loden_spmv
   spmv_unpack #(.ROW_W(ROW_W)) u_unpack (
     .clk(clk),
     .rst(rst_core),
+    .test_enable(scan_en),
     .head_valid(head_valid),
     .head_type(head_type),
     .head_last(head_last),
@@ -181,6 +183,7 @@ module loden_spmv
   spmv_xstore u_xstore (
     .clk(clk),
     .rst(rst_core),
+    .test_enable(scan_en),
     .read_enable(read_enable),
     .read_address(read_address),
     .write_enable(x_write),
@@ -276,6 +279,7 @@ module loden_spmv
     .clk(clk),
     .rst_port(rst_port),
     .rst_core(rst_core),
+    .test_enable(scan_en),
     .result_valid(&result_valid),
     .result_data({result[1], result[0]}),
     .pass_end(pass_end_pipe_q[RESULT_LAT-1]),
@@ -312,6 +316,7 @@ module loden_spmv
   spmv_counters u_counters (
     .clk(clk),
     .rst(rst_core),
+    .test_enable(scan_en),
     .pass_event(pass_event),
     .block_count(block_count),
     .stall_event(stall_event),

@@ -8,6 +8,7 @@ module spmv_counters
 (
   input  logic                         clk,
   input  logic                         rst,
+  input  logic                         test_enable,
   input  logic                         pass_event,
   input  logic [$clog2(LANES+1)-1:0]   block_count,
   input  logic                         stall_event,
@@ -92,13 +93,20 @@ module spmv_counters
   end
 
   // The holding register has no reset and stays frozen during reset, so an hclk capture that
-  // overlaps the start of a reset still sees the old snapshot whole.
+  // overlaps the start of a reset still sees the old snapshot whole. Its clock gate opens only on a load.
+  logic snap_clk;
+
   assign snap_load = ~rst & ~snap_req & ~snap_ack;
 
-  always_ff @(posedge clk) begin
-    if (snap_load) begin
-      snap_data <= {stall_total, block_total, pass_total};
-    end
+  spmv_clock_gate snap_gate (
+    .clk(clk),
+    .enable(snap_load),
+    .test_enable(test_enable),
+    .gclk(snap_clk)
+  );
+
+  always_ff @(posedge snap_clk) begin
+    snap_data <= {stall_total, block_total, pass_total};
   end
 
   // levels for hclk

@@ -13,6 +13,7 @@ module spmv_stream_in
   input  logic         clk,
   input  logic         rst_port,
   input  logic         rst_core,
+  input  logic         test_enable,
   input  logic         enable,
 
   input  logic [255:0] s_axis_tdata,
@@ -75,10 +76,22 @@ module spmv_stream_in
 
   // The beat is written whenever the capture register holds one, and the write pointer moves only if the
   // unpacker did not take it directly. The credit keeps that entry free, and the late take decision then
-  // drives only the pointers.
-  always_ff @(posedge clk) begin
-    if (capture_valid) begin
-      fifo_q[write_pointer_q] <= capture_beat_q;
+  // drives only the pointers. Each entry has its own clock gate, open only in the cycles that write it.
+  for (genvar entry = 0; entry < DEPTH; entry++) begin : g_entry
+    logic entry_write;
+    logic entry_clk;
+
+    assign entry_write = capture_valid & (write_pointer_q == POINTER_W'(entry));
+
+    spmv_clock_gate entry_gate (
+      .clk(clk),
+      .enable(entry_write),
+      .test_enable(test_enable),
+      .gclk(entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      fifo_q[entry] <= capture_beat_q;
     end
   end
 

@@ -10,6 +10,7 @@ module spmv_stream_out
   input  logic        clk,
   input  logic        rst_port,
   input  logic        rst_core,
+  input  logic        test_enable,
 
   input  logic        result_valid,
   input  logic [63:0] result_data,
@@ -43,9 +44,28 @@ module spmv_stream_out
     load = may_leave & (~valid_q | m_axis_tready);
   end
 
+  // Each data entry has its own clock gate, open only in the cycle that writes it. The last flags stay on the
+  // free clock, since the pass-end marker also sets them.
+  for (genvar entry = 0; entry < DEPTH; entry++) begin : g_entry
+    logic entry_write;
+    logic entry_clk;
+
+    assign entry_write = result_valid & (write_pointer_q == POINTER_W'(entry));
+
+    spmv_clock_gate entry_gate (
+      .clk(clk),
+      .enable(entry_write),
+      .test_enable(test_enable),
+      .gclk(entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      data_q[entry] <= result_data;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (result_valid) begin
-      data_q[write_pointer_q] <= result_data;
       last_q[write_pointer_q] <= pass_end;
     end else if (pass_end & newest_open_q) begin
       last_q[write_pointer_q - POINTER_W'(1)] <= 1'b1;

@@ -10,6 +10,7 @@ module spmv_unpack
 ) (
   input  logic                         clk,
   input  logic                         rst,
+  input  logic                         test_enable,
 
   input  logic                         head_valid,
   input  logic [1:0]                   head_type,
@@ -242,16 +243,33 @@ module spmv_unpack
     end
   end
 
+  // The columns and block counts of the held index beat are on a clock gate, open only on take_index. The
+  // end and empty bits stay on the free clock, since their paths into the window have the least setup slack
+  // of the unpacker and a gated branch may arrive later.
+  logic index_clk;
+
+  spmv_clock_gate index_gate (
+    .clk(clk),
+    .enable(take_index),
+    .test_enable(test_enable),
+    .gclk(index_clk)
+  );
+
+  always_ff @(posedge index_clk) begin
+    for (int e = 0; e < INDEX_ENTRIES; e++) begin
+      index_column_q[e] <= head_data[16*e +: COL_W];
+    end
+    for (int v = 0; v < BEAT_BLOCKS; v++) begin
+      need_q[v] <= need_in[v];
+      need_flush_q[v] <= need_flush_in[v];
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (take_index) begin
       for (int e = 0; e < INDEX_ENTRIES; e++) begin
-        index_column_q[e] <= head_data[16*e +: COL_W];
         index_end_q[e] <= head_data[16*e+ENTRY_END];
         index_empty_q[e] <= head_data[16*e+ENTRY_EMPTY];
-      end
-      for (int v = 0; v < BEAT_BLOCKS; v++) begin
-        need_q[v] <= need_in[v];
-        need_flush_q[v] <= need_flush_in[v];
       end
     end
   end

@@ -7,6 +7,7 @@ module spmv_xstore
 (
   input  logic                             clk,
   input  logic                             rst,
+  input  logic                             test_enable,
   input  logic [BANKS-1:0]                 read_enable,
   input  logic [BANKS*$clog2(XWORDS)-1:0]  read_address,
   input  logic                             write_enable,
@@ -37,10 +38,25 @@ module spmv_xstore
     for (int bank = 0; bank < BANKS; bank++) begin
       if (write_enable) begin
         address_q[bank] <= write_address;
-        write_data_q[bank] <= write_data[bank*32 +: 32];
       end else begin
         address_q[bank] <= read_address[bank*ADDR_W +: ADDR_W];
       end
+    end
+  end
+
+  // Write data on its own clock gate, open only while x is written
+  logic write_clk;
+
+  spmv_clock_gate write_gate (
+    .clk(clk),
+    .enable(write_enable),
+    .test_enable(test_enable),
+    .gclk(write_clk)
+  );
+
+  always_ff @(posedge write_clk) begin
+    for (int bank = 0; bank < BANKS; bank++) begin
+      write_data_q[bank] <= write_data[bank*32 +: 32];
     end
   end
 

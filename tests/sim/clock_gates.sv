@@ -66,8 +66,9 @@ module clock_gate_summary
   input wire scan_en
 );
 
-  // one gate per window slot, per lane and per reduction
-  localparam int EXPECTED = WINDOW + LANES + 2;
+  // one gate per window slot, lane, reduction, input FIFO entry (4) and output FIFO entry (16), and one each
+  // for the x write data, the held index beat and the counter snapshot
+  localparam int EXPECTED = WINDOW + LANES + 2 + 4 + 16 + 3;
 
   always @(scan_en) clock_gate_checks::scan_mode = scan_en === 1'b1;
 
