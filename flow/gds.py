@@ -43,5 +43,8 @@ if empty:
     print(f"gds: cells without layout: {' '.join(sorted(empty))}")
     sys.exit(1)
 
-result.write(os.path.join(flow_dir, "6_final.gds"))
+# No library or structure dates, so that a rebuild of the same database gives the same bytes
+save_options = pya.SaveLayoutOptions()
+save_options.gds2_write_timestamps = False
+result.write(os.path.join(flow_dir, "6_final.gds"), save_options)
 print(f"gds: {len(list(result.each_cell()))} cells written to {flow_dir}/6_final.gds")
