@@ -60,7 +60,8 @@ module spmv_stream_in
   assign capture_valid = capture_tvalid_q & ready_before_q;
 
   // Input FIFO
-  logic [BEAT_W-1:0]    fifo_q [DEPTH];
+  // Packed, since Yosys cannot map a memory whose entries have clocks of their own
+  logic [DEPTH-1:0][BEAT_W-1:0] fifo_q;
   logic [POINTER_W-1:0] write_pointer_q;
   logic [POINTER_W-1:0] read_pointer_q;
   logic [FILL_W-1:0]   count_q;

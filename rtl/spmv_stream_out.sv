@@ -29,7 +29,8 @@ module spmv_stream_out
   localparam int FILL_W = $clog2(DEPTH + 1);
 
   // Output FIFO
-  logic [63:0]          data_q [DEPTH];
+  // Packed, since Yosys cannot map a memory whose entries have clocks of their own
+  logic [DEPTH-1:0][63:0] data_q;
   logic [DEPTH-1:0]     last_q;
   logic [POINTER_W-1:0] write_pointer_q;
   logic [POINTER_W-1:0] read_pointer_q;
