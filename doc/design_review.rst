@@ -2,7 +2,8 @@ loden-spmv design review
 ========================
 
 The plan was reviewed before design work by readers who had only the requirements and the plan, and who worked
-concrete cases through it. A second reading of the plan found four more cases (R11 to R14). Each row gives the
+concrete cases through it. A second reading of the plan found four more cases (R11 to R14). The clock gates for
+power of release 1.2 were reviewed the same way before their RTL, by a reader who had no part in them (G1 to G3). Each row gives the
 failing case, its severity, the fix that the specification now carries, and the bench run or flow run that covers
 it. Bench runs are named by their ``+test`` argument in ``design.json``.
 
@@ -103,3 +104,25 @@ it. Bench runs are named by their ``+test`` argument in ``design.json``.
      - medium
      - ENABLE low acts only at a pass boundary, after the pass's TLAST beat has been taken.
      - ``test=registers``: ENABLE cleared after a row-ending beat in mid-pass; the pass drains with its TLAST
+   * - G1
+     - A gate for power on the hclk counter mirrors is balanced against the clk registers' mean arrival (about
+       360 ps, against 94 ps for hclk), so the tree stage delays it in all four rounds, by about 80 ps, and moves
+       the hclk mean by about 48 ps, past the 30 ps plan for the AHB port registers.
+     - high
+     - The mirrors keep the hold multiplexer on the free hclk clock. Every gate for power is on clk.
+     - ``make clock-gates`` counts the gates (44); ``make clock-tree`` measures the port registers
+   * - G2
+     - ``make clock-gates`` samples ``scan_en`` at the falling edge of the gate's own clock, which holds only for
+       clk gates. On an hclk gate the registers run passes or fails on the parity of the cycle in which its scan
+       phase starts.
+     - medium
+     - No gate on hclk (G1).
+     - ``make clock-gates``, ``+test=registers``
+   * - G3
+     - The rule that every gate's enable includes the engine reset no longer holds: no enable of a gate for power
+       has it, and the snapshot gate's enable holds the inverse. A reset added later to a gated register would be
+       skipped while the gate is closed.
+     - low
+     - The rule now applies where a register behind the gate has a synchronous reset, and none of the gated
+       registers has one. No check of that was added.
+     - ``test=resets``, ``make reset-x``

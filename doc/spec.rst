@@ -237,8 +237,8 @@ synchronizer's output resets the ``s_axis_tready`` and ``m_axis_tvalid`` registe
 resets the rest of the engine. Both port outputs therefore change only on clk edges, fall before the engine is
 reset, and rise only after it has left reset. ASAP7's scan flops have no asynchronous reset, so every clk
 register resets synchronously. The minimum ``rst_n`` length of 16 clk and 8 hclk cycles covers the synchronizer,
-the staged reset, the clock gates, whose enables include the reset, and the return of both crossing handshakes to
-idle on the hclk side.
+the staged reset, the clock gates, whose enables include the reset wherever a register behind them has a
+synchronous reset, and the return of both crossing handshakes to idle on the hclk side.
 
 ``hresetn`` is released synchronously to hclk by the AHB rule, so it is the register block's synchronous reset
 with no synchronizer, and a transfer in the first cycle after it is taken. Its minimum length of 4 hclk cycles
@@ -275,7 +275,12 @@ three clk periods are shorter than four hclk periods, that is with clk above 450
 
 Clock gates (``spmv_clock_gate``, an ICG cell with its test enable on ``scan_en``) sit on each lane's pipeline and
 on each reduction's tree stage. Their enables include the engine reset, so a synchronous reset always gets the
-clock edges it needs.
+clock edges it needs. Release 1.2 adds gates for power in front of registers that hold most cycles: one for each
+input FIFO entry and each output FIFO data entry, one for the x write data, one for the held index beat's columns
+and block counts, and one for the counter snapshot. Each enable is the select of the hold multiplexer that the
+gate replaces, so every register takes the same value in the same cycle as before. None of these registers has a
+reset, so their enables need none. The snapshot gate stays closed during the clk reset, which keeps the holding
+register whole as before.
 
 Floorplan
 ---------
@@ -366,7 +371,18 @@ The clk tree starts at the north pin and takes the SRAM clock pins on the regist
 stay within 30 ps of the mean clock arrival. The cells that the clk and hclk ports drive are placed beside their
 pins, so that the port's own wire is short and the root buffer drives the trunk.
 
-The RTL has one clock gate per gather slot, lane and reduction. In layout a gate that clocks at most 128
+The RTL has one clock gate per gather slot, lane and reduction, and 23 gates for power on registers that hold
+most cycles. In release-1.1c, whose RTL had only the first 21, the standard cells drew 43.81 mW at TT on the
+banded workload, and 2,800 registers that are clocked every cycle and hold their value most cycles drew 3.2 mW in
+their clock pins and about 2 mW in their leaf buffers and nets. The gates for power go on the input FIFO (1,036
+registers, 1.23 mW of clock pins), the output FIFO's data (1,024, 1.22 mW), the x write data (256, 0.31 mW), the
+held index beat's columns and block counts (200, 0.25 mW) and the counter snapshot (144, 0.17 mW). The index
+beat's end and empty bits stay on the free clock, since their paths into the window had 14 ps of setup slack at
+SS and a gated branch may arrive later. The register block's counter mirrors stay on the free clock too, since
+the tree stage balances every gate against the clk registers and would delay an hclk gate by about 80 ps. The
+figures come from ``make power-breakdown`` on the release-1.1c database (run record Power breakdown of
+release-1.1c). In layout a
+gate that clocks at most 128
 registers (the 16 slot gates, about 90 registers each) is split into copies that each clock one leaf cluster of
 at most 16 registers, at the centre of those registers. They share the gate's enable and test enable. A slot
 gate that drives its registers through two levels of its own tree has its clock pin about 190 ps ahead of the
@@ -469,7 +485,7 @@ compares every result beat with the model's vectors in ``tests/cases/`` (made by
 measures both throughput figures.
 
 Clock gating is checked on every run of the testbench by ``make clock-gates``, which binds a monitor to each of
-the 21 clock gates (16 slot, 3 lane and 2 reduction gates) in a Verilator build. A gated clock must not rise in a
+the 44 clock gates (16 slot, 3 lane and 2 reduction gates, and 23 gates for power) in a Verilator build. A gated clock must not rise in a
 cycle in which its enable and ``scan_en`` are low, and must run while either is high. The registers run drives
 ``scan_en`` for 16 cycles while the engine is idle, and every gate must run then. The monitor needs the gates'
 names, which the testbench itself may not use, so signoff's mutation run does not see it, and the mutant that

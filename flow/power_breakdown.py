@@ -146,7 +146,7 @@ table(["clocked every cycle, holding", "unit", "bits", "clock pin mW", "toggles"
 
 openings = collections.defaultdict(list)
 for name, fraction in gates.items():
-    openings[re.sub(r"_\d+$", "", re.sub(r"\[\d+\]", "[]", name))].append(fraction)
+    openings[re.sub(r"_\d+$", "", name)].append(fraction)
 table(["clock gate", "cells", "open"],
       [[gate, len(values), f"{sum(values) / len(values):.2f}"] for gate, values in sorted(openings.items())])
 
