@@ -96,12 +96,17 @@ foreach inst [$block getInsts] {
 }
 
 # Clock trees
-# Large LVT buffers and small leaf clusters keep the slew at the register clock pins
-# near 60 ps at TT. Non-default rules are left off, since repair after the tree then
-# stops with ODB-0445.
+# The leaf buffer is named, since the tree builder would take the BUFx12. A leaf of at
+# most 16 registers inside 40 um drives 11 fF on average and 23 fF at most, which a
+# BUFx6f takes to 56 ps at SS on estimated wires, inside the 70 ps that the upsizing
+# below allows, for half a BUFx12's internal power. On the release-1.1c placed database
+# the tree cells then drew 11.0 mW at TT in place of 12.9 mW, with every clock at full
+# rate, and the clk register skew at SS went from 43 to 46 ps. Non-default rules are
+# left off, since repair after the tree then stops with ODB-0445.
 clock_tree_synthesis -buf_list {BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L} \
     -root_buf BUFx16f_ASAP7_75t_L -sink_clustering_enable -sink_clustering_size 16 \
-    -sink_clustering_max_diameter 40 -repair_clock_nets -apply_ndr none
+    -sink_clustering_max_diameter 40 -sink_clustering_buffer BUFx6f_ASAP7_75t_L \
+    -repair_clock_nets -apply_ndr none
 
 # Clock nets driven by a tree buffer, with the buffer
 proc tree_buffer_nets {block} {
