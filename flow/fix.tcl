@@ -4,6 +4,19 @@ read_timing_views {SS FF}
 read_db $::env(ODB)
 set_flow_parasitics
 set_flow_dont_use
+
+# Extracted parasitics
+# The kit has one set of extraction rules, so one SPEF serves both corners. Nets that
+# the repair makes or changes are estimated by the resizer until the next extraction.
+# The SPEF is read ahead of the constraints, because the port budgets count from the
+# register that is nearest the mean clock arrival when the SDC is read. Read after it,
+# that register was chosen with no parasitics, and in run release-1.1c this session read
+# round 2's port paths 5.3 ps better at SS than the session of one corner did.
+foreach corner {SS FF} {
+    read_spef -corner $corner $::env(SPEF)
+}
+
+# Constraints
 set ::clock_tree_built 1
 set ::port_hold_margin 10
 read_flow_constraints
@@ -11,12 +24,6 @@ set block [ord::get_db_block]
 set report_dir $::env(OUT_DIR)/reports
 file mkdir $report_dir
 
-# Extracted parasitics
-# The kit has one set of extraction rules, so one SPEF serves both corners. Nets that
-# the repair makes or changes are estimated by the resizer until the next extraction.
-foreach corner {SS FF} {
-    read_spef -corner $corner $::env(SPEF)
-}
 proc report_slack {stage} {
     foreach {corner side check} {SS -max setup FF -min hold} {
         set worst [sta::worst_slack -corner $corner $side]
@@ -66,9 +73,12 @@ foreach corner {SS FF} {
 }
 
 # Repair
-# With both corners in one session this reads about 3 ps of setup and 1 ps of hold
-# better than sign-off's sessions of one corner, so it is asked for more than the rounds
-# need. scan_en is freed for hold, as in the earlier stages, so that shift paths are
+# With both corners in one session, the port budgets of both count from the one register
+# nearest the mean at SS and FF together, where sign-off's sessions of one corner each
+# take their own. On the three routed databases of run release-1.1c this session read
+# setup at SS between 0 and 1.1 ps worse than the session of one corner. The repair is
+# asked for more than the rounds need, since the nets that it changes carry only an
+# estimate. scan_en is freed for hold, as in the earlier stages, so that shift paths are
 # repaired too, and for the electrical repair, which passes over a net that case analysis
 # holds. The 80 clock gate copies joined the scan enable tree, and in run release-1.1
 # 77 of their SE pins saw up to 469 ps of slew at SS against the cell's 320 ps,
