@@ -121,12 +121,22 @@ proc tree_buffer_nets {block} {
     return $found
 }
 
+# The tree builder's dummy loads, which have no output on the net
+proc is_dummy_load {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+            return 0
+        }
+    }
+    return 1
+}
+
 # Tree buffers at their loads
 # The tree builder puts a branch point at the middle of its loads, and where that
 # falls on an SRAM the legalizer moved the buffer up to 70 um away (a lane's gated
 # branch then drove 15 leaf buffers at 158 ps of slew). Each tree buffer is put at
 # the centre of its loads, beside the SRAM where the centre falls on one, before the
-# design is legalized again.
+# design is legalized again. Dummy loads are left out of the centre.
 set dbu [$block getDbUnitsPerMicron]
 set macro_boxes {}
 foreach blockage [$block getBlockages] {
@@ -137,7 +147,7 @@ set moved 0
 foreach {net inst} [tree_buffer_nets $block] {
     set loads {}
     foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal]} {
+        if {[$iterm isInputSignal] && ![is_dummy_load [$iterm getInst]]} {
             lappend loads [lrange [$iterm getAvgXY] 1 2]
         }
     }
@@ -180,6 +190,24 @@ foreach port {clk hclk} {
         puts [format "tree: %s beside the %s pin" [$inst getName] $port]
     }
 }
+
+# Dummy loads beside their drivers
+# A dummy load only adds capacitance for balance, and its wire adds nothing but slew.
+# Left where the tree builder put them, dummies sat up to 46 um from their driver and
+# past every real load. One, a CKINVDCx14 on a lane's BUFx8 branch, read 68.3 ps at SS
+# here and 76.1 ps once the routed repair of run release-1.1c had routed it again.
+set dummies 0
+foreach {net inst} [tree_buffer_nets $block] {
+    foreach iterm [$net getITerms] {
+        set load [$iterm getInst]
+        if {[$iterm isInputSignal] && [is_dummy_load $load]} {
+            $load setLocation {*}[$inst getLocation]
+            $load setPlacementStatus PLACED
+            incr dummies
+        }
+    }
+}
+puts "tree: $dummies dummy loads beside their drivers"
 detailed_placement
 
 # SRAM clock pins onto the register tree
