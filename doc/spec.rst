@@ -399,14 +399,20 @@ on estimated wires gets a BUFx4f ahead of its clock pin, one per round, until no
 register's and the logic levels.
 
 Every pin of both trees (buffers, clock gates, SRAM and register clock pins) is held to 80 ps of transition at
-SS, in every mode, by ``set_max_transition -clock_path`` in both SDCs. A BUFx12 leaf buffer with up to 16
-registers inside 40 um gives about 40 ps at the register clock pins at SS. The trunk and branches drive longer
+SS, in every mode, by ``set_max_transition -clock_path`` in both SDCs. A leaf of up to 16 registers inside 40 um
+drives 11 fF on average and 23 fF at most, and its BUFx6f gives about 29 ps on average and 56 ps at worst at the
+register clock pins at SS. The tree builder would take a BUFx12, which gives 22 and 40 ps for twice the internal
+power. On release-1.1c's placed database the BUFx6f leaves took the tree cells from 12.7 to 11.0 mW at TT with
+every clock at full rate, and the clk register skew at SS from 43 to 46 ps. The trunk and branches drive longer
 wires and are allowed twice that, which is also about a tenth of the clk period. Between 40 and 80 ps of clock
 transition an SDFHx1's clock-to-output at SS grows from 62 to 68 ps (the kit's table at a light load), so a
 branch at the limit adds at most about 6 ps of spread to the registers below it, which the hold margin covers.
 The tree stage moves every tree buffer to the centre of its loads, beside an SRAM where
 the centre falls on one, and makes any tree buffer whose loads still see more than 70 ps a BUFx16f, which leaves
-10 ps for routing. The clock-tree script measures every tree pin on the final layout at SS, TT and FF in both
+10 ps for routing. The tree builder's dummy loads, which only add capacitance for balance, are put beside their
+driver and left out of the centre. In release-1.1c they stayed where the builder put them, up to 46 um from
+their driver, and one of them (``clkload137``, on a lane's branch) read 68.3 ps at the tree stage and 76.1 ps
+after the second routed repair had taken its branch from M6 down to M4 and M5. The clock-tree script measures every tree pin on the final layout at SS, TT and FF in both
 modes, and ``make signoff`` fails where one is over.
 
 Synthesis maps with LVT first and SLVT only where a stage needs it. The RVT floor comes mainly from flops, hold
@@ -443,9 +449,12 @@ in both modes, counts the slew and capacitance misses, and stops once every endp
 broken. Otherwise every signal wire is taken up, the design is routed globally, and the repair works on the
 extracted parasitics of the nets that it leaves alone and on the global route of those that it changes. It
 starts with an electrical repair with ``scan_en`` free, aiming 20% under the slew limit, since every other
-repair passes over the scan enable nets that case analysis holds. It asks 15 ps of setup and 10 ps of hold, since its session loads both
-corners and reads about 3 ps better than a session of one, and the placement is legalized with every unchanged
-cell locked. The design is then routed in detail. The rounds stop after three repairs, and the stage fails if
+repair passes over the scan enable nets that case analysis holds. It asks 15 ps of setup and 10 ps of hold,
+since the nets that it changes carry only an estimate, and the placement is legalized with every unchanged cell
+locked. Its session loads both corners, so the port budgets of both count from one register near the mean
+arrival at SS and FF together, where a session of one corner takes its own. It reads the extraction before the
+constraints, and then reads setup at SS up to 1.1 ps worse than a session of one corner on the routed databases
+of run release-1.1c. The design is then routed in detail. The rounds stop after three repairs, and the stage fails if
 any slack is then below zero. In release-1 a single repair of sizes only read its rerouted nets 9 ps better
 than the final extraction did. A route of the changed nets alone stalled in a trial, with 829 markers left
 after 64 iterations, and sizes alone left the unpacker's broadcast to the slot registers at -16.7 ps, where the
@@ -457,9 +466,9 @@ held no parasitic estimate, so the resizer timed the nets that it made or change
 read its own result 14 to 24 ps better than the next extraction. The session now estimates every net on the
 global route and reads the extraction back over the estimate, so that only the changed nets carry the estimate.
 In run release-1.1c, the first with the estimate, one electrical repair met every limit, two repair rounds
-brought setup to +4.9 ps, and signoff read +4.92 ps. In that run the two-corner session read round 2's
-database 5.3 ps better than the one-corner session, more than the 3 ps above; the margin of 15 ps still
-covered it.
+brought setup to +4.9 ps, and signoff read +4.92 ps. In that run the session read the constraints before the
+extraction, so the port budgets' register was chosen with no parasitics, and the session read round 2's database
+5.3 ps better than the one-corner session.
 
 The hold repairs at the clock tree stage and on the routed database read the port budgets with a minimum delay
 of -10 ps in place of 0 at every input and output (``::port_hold_margin``), which asks 10 ps more of each port
