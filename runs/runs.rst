@@ -140,3 +140,43 @@ writes them.
      - 0
      - 9,193
      - 68,083
+   * - trial-1.2a (:doc:`trial-1.2`)
+     - 8296d6c
+     - synthesis, stopped by its check on two unmapped FIFO memories
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - trial-1.2a again (:doc:`trial-1.2`)
+     - 5aeb15b
+     - global route, stopped for trial-1.2b
+     - -22.5
+     - -715
+     - +6.8
+     - 0
+     - -
+     - -
+     - -
+   * - trial-1.2b (:doc:`trial-1.2`)
+     - 9fedc8d
+     - routed repair, stopped after round 3 read -35.1 ps
+     - -35.1
+     - -
+     - +5.1
+     - 0
+     - 0
+     - -
+     - -
+   * - trial-1.2c (:doc:`trial-1.2`)
+     - c4f8453
+     - routed repair, failed after three repairs
+     - -4.5
+     - -19.8
+     - +7.3
+     - 0
+     - 0
+     - 8,856
+     - 63,926

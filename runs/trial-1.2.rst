@@ -1,0 +1,186 @@
+trial-1.2: the first builds of the power recovery
+================================================
+
+These runs built the clock gates for power, the BUFx6f leaf buffers and, in the last one, the dummy loads beside
+their drivers and the repair session's new reading order, each with ``make signoff SIGNOFF_ARGS=--record JOBS=6
+NUM_CORES=7`` in a clean clone with an empty build folder and the locked files beside it. Two ran side by side at
+a time.
+
+trial-1.2a, commit 8296d6c
+--------------------------
+
+Synthesis stopped at its own check::
+
+    Warning: Cell loden_spmv.u_stream_out.data_q is an unmapped internal cell of type $mem_v2.
+    Warning: Cell loden_spmv.u_stream_in.fifo_q is an unmapped internal cell of type $mem_v2.
+    ERROR: Found 2 problems in 'check -assert'.
+
+With a clock gate per entry, Yosys took the two FIFOs for memories with one write clock per entry, which
+``memory_map`` cannot map. signoff's mutation run had met the same cells and built no proof model, so survivors
+were not tried for equivalence. Commit 5aeb15b declares both FIFOs as packed arrays, which are plain registers.
+The run was started again at 5aeb15b and reached global routing (setup -22.5 ps, hold +6.8 ps, no overflow), where
+it was stopped for trial-1.2b, which had everything that it had and the BUFx6f leaves as well.
+
+trial-1.2b, commit 9fedc8d
+--------------------------
+
+The RTL's clock gates and the BUFx6f leaves. The synthesized area fell from 10,778 to 10,278 um2 as the hold
+multiplexers went, and the tree stage split 128 gate copies off the 44 RTL gates. The figures against
+release-1.1c at the same stages:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - release-1.1c
+     - trial-1.2b
+   * - clock tree: setup at SS, hold at FF
+     - +7.3, +10.6 ps
+     - -0.3, +9.5 ps
+   * - global route: setup, TNS, hold
+     - -22.7 ps, -821 ps, +5.8 ps
+     - -23.7 ps, -984 ps, -1.5 ps
+   * - global route: design area
+     - 12,118 um2
+     - 11,787 um2
+   * - routed repair, rounds 1, 2 and 3
+     - -24.6, -1.4, +4.9 ps
+     - -26.4, -53.7, -35.1 ps
+
+The routed repair did not converge, and the run was stopped after round 3's reading. Its repair session read
++3.1 ps after round 1 and +6.6 ps after round 2, and the routed design then read -53.7 and -35.1 ps on the same
+path, from the unpacker's beat counter to a slot's value register::
+
+    u_unpack.value_beat_q[0]$_SDFFE_PP0P_/CLK (SDFHx4_ASAP7_75t_SL)    368.2
+    place3477/Y (BUFx5_ASAP7_75t_L)          33 loads                  809.3
+    wire9654/Y (BUFx16f_ASAP7_75t_R)                                    929.5
+    wire9745/Y (BUFx16f_ASAP7_75t_R)         47 loads, 53.8 fF          963.0
+    _078602_/Y (AO32x1_ASAP7_75t_SL)                                   1102.0
+    u_gather.g_slot[3].value_q[56]$_DFF_P_/D                           1139.5   slack -35.1
+
+The select that steers a beat's block into the slot registers goes to 47 multiplexer inputs spread over the
+window, and each repair added repeaters in series on it (``wire9654`` in round 1, ``wire9745`` in round 2)
+rather than splitting its loads by place. The repair's estimate of the new wire was 40 to 60 ps short of the
+extraction each time. Release-1.1c met the same path class at round 1 (-24.6 ps) and repaired it in one round.
+
+trial-1.2c, commit c4f8453
+--------------------------
+
+Trial-1.2b with the dummy loads put beside their drivers and the repair session reading the extraction before the
+constraints (commits 262d4c0 and 3278f18), and with ``signoff/pending`` empty. The tree stage put 235 dummy
+loads beside their drivers. Clock tree: setup -0.3 ps, hold +11.9 ps. Global route: setup -22.8 ps, TNS -972 ps,
+hold +5.7 ps, no overflow, 11,781 um2. Routed repair::
+
+    fix: round 1: setup func SS -50.1 ps, hold func FF +1.2 ps, hold shift FF +1.2 ps, 143 slew and capacitance misses
+    fix: round 1: fix-repaired: setup at SS, WNS -10.6 ps, TNS -10.6 ps
+    fix: round 2: setup func SS -5.0 ps, hold func FF +5.1 ps, hold shift FF +5.1 ps, 0 slew and capacitance misses
+
+Round 1 read -50.1 ps on the same path class as trial-1.2b (the slot select after a BUFx10 with 70 loads).
+Round 2 read -5.0 ps on ``m_axis_tready`` to ``u_stream_out.count_q[4]``, the path that release-1.1c's round 2
+also repaired.
+
+Round 3's repair session read -1.2 ps, and the reading after it failed the stage::
+
+    fix: round 4: setup func SS -4.5 ps, hold func FF +7.3 ps, hold shift FF +7.3 ps, 0 slew and capacitance misses
+    fix: FAIL: setup -4.5 ps, hold +7.3 ps, 0 slew and capacitance misses after 3 rounds
+
+The path is the slot select again, from the index beat's empty bit, which the review had named as the unpacker's
+least slack, through the same 47-load buffer::
+
+    u_unpack.index_empty_q[4]$_DFFE_PP_/CLK (SDFHx1_ASAP7_75t_L)       368.6
+    place3476/Y (BUFx10_ASAP7_75t_L)         47 loads, 53.5 fF          916.2
+    _078755_/Y (AO32x1_ASAP7_75t_L)                                    1076.2
+    u_gather.g_slot[3].column_q[7]$_DFF_P_/D                           1113.0
+    u_gather.g_slot[3].column_q[7]$_DFF_P_/CLK                          321.3 (next edge 1154.3)   slack -4.5
+
+In round 2 the repair session read -7.1 ps where the one-corner session read -5.0 ps, 2.1 ps worse, where the
+release-1.1c databases gave at most 1.1 ps.
+
+The slot registers are clocked early against the unpacker. With the 5% derates, the launch reads 368.6 ps and
+the capture 321.3 ps, which is 351 and 338 ps before derating, and signoff's sessions take no reconvergence
+credit for the common trunk. The tree stage balances gated branches on placement estimates, where these slot
+copies read from 10 ps early to 39 ps late (median 16 ps late) against the ungated registers, so it added no
+delay to them. Release-1.1c had the same shape (365.1 against
+305.5 ps on its round 1 path). Each slot's value and column registers span 80 to 118 um in both release-1.1c
+and this run, so the select must cross the window whatever the placement.
+
+Power
+-----
+
+No trial reached the ECO or signoff's full run. To measure the power recovery, signoff's power check ran on
+trial-1.2c's round-3 database (``fix3.odb``, the closed design, routed, without fill and without the leakage
+recovery) with ``signoff run signoff/loden_spmv.toml --only power -D flow=...``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure at TT, banded workload
+     - release-1.1c closed
+     - release-1.1c recovered
+     - trial-1.2c round 3, closed
+   * - power_mw
+     - 79.71
+     - 78.82
+     - 73.68
+   * - power_mw - macro_power_mw (standard cells)
+     - 44.70
+     - 43.81
+     - 38.70
+   * - clock_power_mw
+     - 9.86
+     - 9.82
+     - 7.14
+   * - sequential_power_mw
+     - 15.72
+     - 15.44
+     - 13.04
+   * - combinational_power_mw
+     - 19.12
+     - 18.56
+     - 18.52
+
+The standard cells draw 6.0 mW (13.4%) less than release-1.1c's closed design. In release-1.1c the leakage
+recovery took a further 0.9 mW off, so the recovered design is expected near 37.8 mW against the goal of 39.4 mW.
+That figure is an estimate until a build reaches the ECO. ``make power-breakdown``'s tables of the same database
+(compare the run record Power breakdown of release-1.1c):
+
+========================  =====  =====
+group                     mW     share
+========================  =====  =====
+clock tree                7.13   9.7%
+register clock pins       6.36   8.7%
+register data and output  6.65   9.0%
+combinational logic       12.43  16.9%
+repair and port buffers   5.27   7.2%
+hold buffers              0.71   1.0%
+SRAMs                     33.87  46.1%
+leakage                   1.11   1.5%
+========================  =====  =====
+
+======================  ====  ==========  ========  =====  =======  ====  =====  =======  =====
+unit                    tree  clock pins  reg data  logic  buffers  hold  SRAMs  leakage  total
+======================  ====  ==========  ========  =====  =======  ====  =====  =======  =====
+stream in               0.53  0.61        0.98      0.12   0.19     0.60  0.00   0.00     3.04
+unpacker                0.14  0.11        0.11      0.44   0.91     0.00  0.00   0.00     1.71
+gather                  2.46  1.34        1.54      2.58   2.24     0.01  0.00   0.03     10.19
+x store                 0.20  0.10        0.14      0.29   0.58     0.07  25.87  1.03     28.28
+lanes                   1.73  2.20        2.28      5.99   0.99     0.01  0.00   0.02     13.21
+reduction and rounding  1.34  1.48        1.18      2.74   0.19     0.00  0.00   0.01     6.96
+stream out              0.43  0.14        0.33      0.24   0.15     0.01  0.00   0.01     1.31
+counters                0.20  0.20        0.05      0.01   0.00     0.00  0.00   0.00     0.47
+registers               0.11  0.15        0.03      0.00   0.02     0.00  0.00   0.00     0.31
+top level               0.01  0.03        0.01      0.01   0.00     0.00  0.00   0.00     0.05
+======================  ====  ==========  ========  =====  =======  ====  =====  =======  =====
+
+The input FIFO's clock pins fell from 1.23 to 0.28 mW (its entries are clocked in 22% of cycles) and the output
+FIFO's from 1.22 to 0.02 mW. The clock tree fell by 2.7 mW, from the gated leaves and the smaller leaf buffers.
+The repair buffers in the unpacker and the x store grew by 0.9 mW, most of it on the slot select above.
+
+What follows
+------------
+
+The RTL and the tree changes meet the power goal with about 1.6 mW to spare on this estimate, and the block does
+not close timing with them. The next build has to close the unpacker's select into the gather slots with margin.
+Our own reading of the cause points at the gated slot branches arriving early on the routed clock, which the tree
+stage cannot see on its placement estimate, and at the repair's serial repeaters on a select with 47 spread
+loads.

@@ -44,6 +44,35 @@ are on the south edge and the clock, reset and scan pins on the north.
 | leakage recovery | TT leakage before and after | standard cells 0.0760 to 0.0506 mW; SRAMs 1.031 mW | release-1.1c, 343578b |
 | Liberty models | within 8 ps of flat timing (specification) | within 8 ps and on the safe side, late and early models at SS and FF | release-1.1c, 343578b |
 
+## Toward release 1.2
+
+The main branch now works toward release 1.2, which recovers dynamic power: the recovered design's standard
+cells must draw at most 39.4 mW at TT on the banded workload, 10% under release-1.1c's 43.81 mW, with every other
+target kept (the `[[goal]]` in `signoff/loden_spmv_eco.toml`). Release 1.2 is not built yet. To rebuild the
+signed-off release, check out commit 343578b; `make signoff` on the main branch stops in the routed repair.
+
+`make power-breakdown` split release-1.1c's power by group, unit and register group (`runs/power-1.1c.rst`).
+About 2,800 registers were clocked every cycle while holding their value, and they drew 3.2 mW in their clock
+pins and about 2 mW more in the tree. The main branch has these changes since 1.1:
+
+- Clock gates for power in the RTL, in front of the input FIFO entries, the output FIFO's data entries, the x
+  write data, the held index beat and the counter snapshot (23 gates, 2,660 registers). They were reviewed
+  before their RTL (rows G1 to G3 of the design review), and the bench, mutants, coverage, `make clock-gates`
+  (44 gates) and `make reset-x` pass on them.
+- BUFx6f leaf buffers in place of BUFx12, and the tree builder's dummy loads placed beside their drivers. In
+  release-1.1c one such load, `clkload137`, had read 76.1 ps at SS after a repair round rerouted its branch.
+- The routed repair reads the extraction before the constraints. Read the other way, the port budgets' register
+  was chosen without parasitics, which is why its session read release-1.1c's round 2 5.3 ps better than the
+  one-corner session.
+- The GDS is written without dates, and the hand-off `MANIFEST` gives the SPEF's checksum without its `*DATE`
+  line. `make power-random` reports the random-column workload's power beside the banded one.
+
+Three trial builds of these changes stopped in the routed repair (`runs/trial-1.2.rst`). The last, at commit
+c4f8453, read -4.5 ps at SS after three repairs on the unpacker's select into the gather slots, a path that
+release-1.1c also had to repair. Its round-3 database, the closed design without the leakage recovery, drew 38.70
+mW in its standard cells in signoff's power check, 6.0 mW under release-1.1c's closed design, so the goal looks
+reachable once timing closes. That figure is an estimate from an unfinished build.
+
 ## What changed since 1.0
 
 Release 1.0 (run release-1, commit 9c6f1c8) was built and documented but not signed off. One clock gate enable
@@ -116,10 +145,14 @@ Also open or estimated:
   the ECO keeps as it is.
 - The routed repair needed two rounds, each of which routes the whole design again (77 minutes for both in
   release-1.1c). Its repair session, which holds SS and FF together, read the second round's database 5.3 ps
-  better than the one-corner session that judges the round did (`runs/release-1.1c.rst`), where the
-  specification states about 3 ps; why it was larger there was not looked into.
+  better than the one-corner session that judges the round did (`runs/release-1.1c.rst`). The cause, the order
+  in which the session read the constraints and the extraction, is fixed on the main branch, not in 1.1.
 - The worst clock tree pin reads 76.1 ps of slew at SS (`clkload137/A`), 3.9 ps under the 80 ps limit; in
-  release-1.1 the worst was 64.8 ps.
+  release-1.1 the worst was 64.8 ps. The pin is a dummy load 35 um from its driver, and the second repair round
+  rerouted its branch onto M4 and M5. The main branch places dummy loads beside their drivers.
+- On the main branch's RTL, signoff's mutation run leaves one survivor, `u_counters.snap_data[126]` stuck at 0
+  (bit 30 of the stall count), which no bench run reaches. The test enable inversion of 1.1's draw is no longer
+  drawn.
 - Five earlier starts of release 1.1's first run were stopped early (`runs/release-1.1.rst` lists why), and a
   start of release-1.1c's command at commit 79bf133 was lost with its machine.
 
@@ -144,7 +177,8 @@ the hand-off views, runs `signoff run` whole on `signoff/loden_spmv.toml` (the c
 `signoff/loden_spmv_eco.toml` (the recovered one, whose `[frozen]` table holds it to the closed design), and then
 the project's own checks: the scan shift simulation, the four-state reset simulation, the clock gate monitor,
 the floorplan check, the clock-tree measurement, the Vt count, the Liberty models against flat timing and the LEF abstract against the
-routed database. An own check that fails counts only where `signoff/pending` lists it. From an empty build
+routed database. An own check that fails counts only where `signoff/pending` lists it. On the main branch it
+ends with the power tables of `make power-breakdown` for the banded and the random-column runs (`build/power`). From an empty build
 folder `make signoff` took 3 h 20 min in release-1.1c at NUM_CORES = 8 and JOBS = 7: 52 minutes to the routed
 database, 77 minutes in the routed repair's two rounds, about 25 minutes for the final stage, the ECO, the views
 and the hand-off, about 19 minutes for each `signoff run`, and 10 minutes for the own checks.
