@@ -182,3 +182,14 @@ written once in many cycles. The gather slots already have gates and are open in
 reductions in 92%. The clock tree's 488 BUFx12 leaf buffers draw 6.5 mW, 13.3 uW each. The data paths (lanes,
 reduction, gather) toggle with the data at close to the stream's full rate on this workload, which gates cannot
 change. Release 1.2 puts clock gates on the holding registers first (loden-spmv specification, section Power, clock tree and Vt).
+
+Hold buffers
+------------
+
+The 2,546 hold buffers draw 0.62 mW. Traced back through buffers to the net that they delay, 1,356 of them, with
+0.54 mW, sit on the ``s_axis_tdata`` inputs, about five a bit, and 784 more on internal nets draw 0.05 mW. A
+stream input has a minimum input delay of 0 ps from the mean clock arrival, and its capture register needs its
+hold time, the 8 ps hold uncertainty and the 10 ps port hold margin on top, at FF, where the buffers are fastest.
+The need comes from the port budget and the margin, which this release keeps, so the buffers stay. The internal
+hold buffers, where the skew between gated and ungated branches would show, draw 0.05 mW in all, so what needs
+them was not traced further.
