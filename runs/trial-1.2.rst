@@ -96,13 +96,18 @@ least slack, through the same 47-load buffer::
 In round 2 the repair session read -7.1 ps where the one-corner session read -5.0 ps, 2.1 ps worse, where the
 release-1.1c databases gave at most 1.1 ps.
 
-The slot registers are clocked early against the unpacker. With the 5% derates, the launch reads 368.6 ps and
-the capture 321.3 ps, which is 351 and 338 ps before derating, and signoff's sessions take no reconvergence
-credit for the common trunk. The tree stage balances gated branches on placement estimates, where these slot
-copies read from 10 ps early to 39 ps late (median 16 ps late) against the ungated registers, so it added no
-delay to them. Release-1.1c had the same shape (365.1 against
-305.5 ps on its round 1 path). Each slot's value and column registers span 80 to 118 um in both release-1.1c
-and this run, so the select must cross the window whatever the placement.
+The launch and the capture clocks share nothing past the clk port: the unpacker's register comes down the
+register tree, behind six delay buffers at the port, and the slot register down the gate tree. So the 5% derates
+act on both whole insertion delays, about 34 ps, with no reconvergence credit. On the late view, the seven failing
+endpoints all sit behind one gate copy, ``u_gather.g_slot[3].slot_gate.gate_5``, whose registers arrive 7.9 ps
+after the mean of the ungated registers (365.3 ps). Across the 96 slot copies the median is 30 ps late on the
+routed clock and 16 ps late on the tree stage's placement estimate, so balancing them to the mean would move most
+of them earlier. In a timing session on ``fix3.odb`` that shifted every copy to the mean, setup fell to -11.6 ps
+and hold at FF to -1.3 ps. One BUFx4f ahead of that one copy's clock pin, legalized and timed on the same SPEF
+without a new route, brought setup at SS to +0.6 ps (the ``rst_n`` path), with that copy's capture at +10.4 ps
+and its hold at FF from 17.1 to 11.7 ps. The data path holds the rest of the miss: the 47-load select buffer
+alone takes 108.6 ps and the wire to the farthest multiplexer 160 ps. Each slot's value and column registers span
+80 to 118 um in both release-1.1c and this run, so the select must cross the window whatever the placement.
 
 Power
 -----
@@ -181,6 +186,6 @@ What follows
 
 The RTL and the tree changes meet the power goal with about 1.6 mW to spare on this estimate, and the block does
 not close timing with them. The next build has to close the unpacker's select into the gather slots with margin.
-Our own reading of the cause points at the gated slot branches arriving early on the routed clock, which the tree
-stage cannot see on its placement estimate, and at the repair's serial repeaters on a select with 47 spread
-loads.
+The figures above point at the select itself, a net with 47 spread loads that the repair extends with serial
+repeaters, and at the derates on two clock branches that share no cells. A clock delay on the one gate copy
+that fails helped in a timing session, but it was not routed or extracted.
