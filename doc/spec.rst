@@ -507,7 +507,9 @@ the race can resolve one way in the RTL and the other in a netlist.
 RTL freeze
 ----------
 
-The RTL is frozen at commit 8e52131, the last commit that changed ``rtl/``. Every later run was built from that
-RTL. From here on an RTL change needs a reason from a report, a review or a failing test, and the commit that
-makes it gives that reason. Leakage recovery leaves the RTL and the closed database's scripts as they are and
+The RTL was frozen at commit 8e52131, and releases 1.0 and 1.1 were built from that RTL. The freeze was opened
+once, for release 1.2's clock gates for power, whose reason is the power breakdown's figures in the clock tree
+section above. Those gates and the packed FIFO arrays that they need came in commits 04e783c and 5aeb15b, the
+last that changed ``rtl/``, where the RTL is frozen again. From here on an RTL change needs a reason from a
+report, a review or a failing test, and the commit that makes it gives that reason. Leakage recovery leaves the RTL and the closed database's scripts as they are and
 works as an ECO on the closed database.

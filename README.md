@@ -119,7 +119,8 @@ four-state reset simulation, the clock gate monitor on the RTL, and on the recov
 check, the clock-tree measurement with port register skew, the Vt count, the Liberty models against flat timing
 and the LEF check.
 
-RTL freeze is declared at commit 8e52131, the last commit that changed `rtl/`.
+Release 1.1 was built from the RTL frozen at commit 8e52131. The freeze was opened once for the clock gates for
+power, and the main branch's RTL is frozen again at commit 5aeb15b.
 
 ## Open and estimated
 
