@@ -109,6 +109,11 @@ and its hold at FF from 17.1 to 11.7 ps. The data path holds the rest of the mis
 alone takes 108.6 ps and the wire to the farthest multiplexer 160 ps. Each slot's value and column registers span
 80 to 118 um in both release-1.1c and this run, so the select must cross the window whatever the placement.
 
+To see whether more rounds would converge, the routed repair ran on in a scratch folder from ``fix3.odb``. Its
+fourth repair reached only -3.1 ps in its own session, and the routed design then read -45.5 ps on the same
+select, now through a new repeater (``wire9647``, a BUFx16f with all 47 loads) and 180.7 ps of wire to the farthest
+multiplexer. It was stopped there. More rounds of the same repair do not close this path.
+
 Power
 -----
 
