@@ -124,7 +124,9 @@ power, and the main branch's RTL is frozen again at commit 5aeb15b.
 
 ## Open and estimated
 
-`signoff/pending` lists nothing, and release 1.1 is signed off in run release-1.1c.
+Release 1.1 is signed off in run release-1.1c, whose `signoff/pending` was empty. On the main branch
+`signoff/pending` holds one row of the project's own, `fix`: the routed repair's -4.5 ps in trial-1.2c, which
+keeps release 1.2 from being built.
 
 Also open or estimated:
 
