@@ -48,7 +48,7 @@ flow-gplace: flow-pdn
 	    --outputs $(FLOW_DIR)/gplace.odb -- openroad -exit flow/gplace.tcl
 
 flow-place: flow-gplace
-	$(STAMP) place --inputs flow/place.tcl flow/report.tcl $(OPENROAD_VIEWS) $(CONSTRAINTS) \
+	$(STAMP) place --inputs flow/place.tcl flow/fanout.tcl flow/report.tcl $(OPENROAD_VIEWS) $(CONSTRAINTS) \
 	    --vars SDC NUM_CORES FLOW_HOME --tools openroad --after gplace \
 	    --outputs $(FLOW_DIR)/place.odb -- openroad -exit flow/place.tcl
 

@@ -22,6 +22,12 @@ foreach {cell port} {TIELOx1_ASAP7_75t_L L TIEHIx1_ASAP7_75t_L H} {
     repair_tie_fanout $library/$cell/$port
 }
 
+# Buffer trees by place
+# Data nets with more than 24 loads get trees of buffers with at most 16 loads each, grouped by
+# place, ahead of the electrical repair (flow/fanout.tcl gives the reason).
+source flow/fanout.tcl
+build_fanout_trees 24 16 BUFx4f_ASAP7_75t_L
+
 # Electrical repair
 repair_design
 set_case_analysis 0 [get_ports scan_en]
