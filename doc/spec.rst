@@ -323,6 +323,16 @@ is the period less the outside delay and the uncertainty.
    * - AHB in and out
      - 1,667 - 800 - 50 = 817 ps
      - address decode before the read-data register
+   * - ``rst_n`` to the reset synchronizer
+     - 833 - 416.5 ps, less setup
+     - input buffer, wire, setup
+
+``rst_n`` is asynchronous, so signoff asks for a ``set_max_delay`` on it, of one clk period. The bound counts
+both clock latencies, so that the input delay's reference register and the synchronizer's clock cancel as they
+do for every other port. Until commit 6985454 it ignored the clock latencies, which kept the reference
+register's insertion delay in the launch and dropped the capture's, so the path had 833 - 416.5 ps less the mean
+insertion delay: about +0.5 ps in trial-1.2c and -23.1 ps at the clock tree stage of the next build, whose mean
+arrival was 23 ps later.
 
 Timing model accuracy
 ~~~~~~~~~~~~~~~~~~~~~
@@ -469,6 +479,19 @@ In run release-1.1c, the first with the estimate, one electrical repair met ever
 brought setup to +4.9 ps, and signoff read +4.92 ps. In that run the session read the constraints before the
 extraction, so the port budgets' register was chosen with no parasitics, and the session read round 2's database
 5.3 ps better than the one-corner session.
+
+Data nets with more than 24 loads get buffer trees by place at the placement stage, before the electrical
+repair (``flow/fanout.tcl``). Their loads are cut in halves along the wider side of their box until no group has
+more than 16, each group gets a BUFx4f at its centre, and where the driver still has more than 24 loads its
+buffers are grouped the same way. The repairs that follow size the buffers. The electrical repair alone buffers
+a net for slew and capacitance along its route, so its first buffer keeps most of the loads and drives the next:
+in trial-1.2c the unpacker's slot select reached the gather slots through a BUFx10 with 55 loads driving another
+with 70, over 221 and 154 um of wire, and read -50.1 ps once routed (97.7 ps of wire delay and 296 ps of slew at
+the second buffer), where the global route's estimate had been within 23 ps; three routed repairs each chained
+repeaters on it and did not close it. The repair's own fanout limit builds chains too: with ``set_max_fanout 24``,
+trial-1.2f read -41.6 ps in round 1 with 297 slew and capacitance misses, and -10.8 ps on the slot select in
+round 2. With the trees, 2,589 buffers on 465 nets, release-1.2 read -14.2 ps in round 1 with no miss, and one
+repair closed it. They cost 240 um2 at placement.
 
 The hold repairs at the clock tree stage and on the routed database read the port budgets with a minimum delay
 of -10 ps in place of 0 at every input and output (``::port_hold_margin``), which asks 10 ps more of each port

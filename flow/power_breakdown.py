@@ -23,7 +23,7 @@ UNITS = (("u_stream_in", "stream in"), ("u_unpack", "unpacker"), ("u_gather", "g
 GROUPS = ("clock tree", "register clock pins", "register data and output", "combinational logic",
           "repair and port buffers", "hold buffers", "SRAMs", "leakage")
 REGISTER = re.compile(r"^(DFF|SDF|DLL)")
-REPAIR = re.compile(r"^(place|rebuffer|wire|split|load|clone|input|output)\d")
+REPAIR = re.compile(r"^(place|fanout|rebuffer|wire|split|load|clone|input|output)\d")
 
 with open(args.units) as handle:
     units = json.load(handle)

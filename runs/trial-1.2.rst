@@ -114,6 +114,94 @@ fourth repair reached only -3.1 ps in its own session, and the routed design the
 select, now through a new repeater (``wire9647``, a BUFx16f with all 47 loads) and 180.7 ps of wire to the farthest
 multiplexer. It was stopped there. More rounds of the same repair do not close this path.
 
+trial-1.2d to trial-1.2f: the slot select's fanout and the reset bound
+----------------------------------------------------------------------
+
+The slot select of trial-1.2c came out of the electrical repair's buffering for slew and capacitance, which
+follows the net's route, so that the first buffer keeps most of the loads and drives the next one. On the round-1
+database of trial-1.2c the select's last two buffers were a BUFx10 with 55 loads driving a BUFx10 with 70, over
+221 and 154 um of wire with 334 and 381 vias, mostly on M2 to M4. The second buffer's input saw 296 ps of slew
+after 97.7 ps of wire delay, and its farthest multiplexer 267 ps after 86.8 ps more. The placement stage, run
+again alone on trial-1.2c's global placement, left 678 signal nets with more than 25 pins.
+
+Two ways of splitting such nets were tried on trial-1.2c's global placement (``gplace.odb``) with the placement
+stage alone, and then built side by side, each with ``make signoff SIGNOFF_ARGS=--record JOBS=6 NUM_CORES=7`` in
+a clean clone with an empty build folder and the locked files beside it:
+
+- A: the repair's own fanout limit, ``set_max_fanout 24`` in the flow's sessions (commit 895b0f6, with an empty
+  ``signoff/pending`` in d461575). The electrical repair put 1,170 buffers on 464 nets, in chains: on the slot
+  select four buffers of 24 loads stood in series after the select's AND3. Before setup repair the placement read
+  -328.7 ps, after it +5.7 ps (+10.5 ps without the limit), for 25 um2 more.
+- B: buffer trees by place (``flow/fanout.tcl``, commit cc72bca). Each data net with more than 24 loads has its
+  loads cut in halves along the wider side until no group has more than 16, and each group gets a BUFx4f at its
+  centre, level by level. 2,589 buffers on 465 nets, 46 nets left over 25 pins (those with a port or a clock pin);
+  before setup repair -29.5 ps (as without), after it +12.1 ps, for 240 um2 more.
+
+Both builds (trial-1.2d, A, and trial-1.2e, B) read about -23 ps at the clock tree stage on one path, ``rst_n`` to
+the reset synchronizer's first stage (trial-1.2d's clock tree report)::
+
+                          416.5  806.4 v input external delay
+         1    1.0   15.8    2.1  808.6 v rst_n (in)
+         1    0.9    8.8   18.3  826.9 v input5622/Y (BUFx3_ASAP7_75t_SL)
+         1    0.6    9.6    7.5  834.4 ^ _106224_/Y (INVx1_ASAP7_75t_SL)
+                     9.6    0.0  834.4 ^ u_reset.stage_q[0]$_DFF_P_/D (SDFHx1_ASAP7_75t_L)
+                          833.0  833.0   max_delay
+                          -21.7  811.3   library setup time
+                                 -23.1   slack (VIOLATED)
+
+The bound was a ``set_max_delay`` of one period with ``-ignore_clock_latency``, while the input delay counts from
+the register nearest the mean clock arrival. The launch kept that register's insertion delay (389.9 ps) and the
+capture lost its own, so the path inside the block had 833 - 416.5 ps less the mean insertion delay. Trial-1.2c's
+tree had its mean 23 ps earlier (366.9 ps), which left -0.3 ps at its clock tree stage and about +0.5 ps after its
+routed repair. No repair can close it, since the path is a port buffer and an inverter. Trial-1.2d reached -32.0 ps
+on it after global route, with every other endpoint repaired, and both builds were stopped. Commit 6985454 (on B)
+and 5dbcd3e (on A) count both latencies in the bound, which signoff's ``constrained`` check still requires as a
+``set_max_delay`` on an asynchronous input. ``signoff run --only constrained,exceptions,sdc`` passed with it on
+trial-1.2c's round-3 database (without the bound at all, ``constrained`` failed: "give an asynchronous one a
+set_max_delay").
+
+Both were started again side by side from empty build folders at 03:15: trial-1.2f (A, 5dbcd3e) and release-1.2
+(B, 6985454).
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - trial-1.2c
+     - trial-1.2f (A)
+     - release-1.2 (B)
+   * - placement: setup, area
+     - +10.5 ps (on the same global placement), 11,176 um2
+     - +5.7 ps, 11,201 um2
+     - +9.9 ps, 11,416 um2
+   * - clock tree: setup, hold
+     - -0.3, +11.9 ps
+     - +0.4, +10.6 ps
+     - +1.7, +10.6 ps
+   * - global route: setup, TNS, hold
+     - -22.8 ps, -972 ps, +5.7 ps
+     - -30.1 ps, -2,646 ps, -3.1 ps
+     - -24.7 ps, -1,464 ps, -4.6 ps
+   * - after its repair: setup, hold
+     - -11.1, +8.1 ps
+     - +1.2, +8.0 ps
+     - +4.4, +8.3 ps
+   * - routed, round 1: setup, slew and capacitance misses
+     - -50.1 ps, 143
+     - -41.6 ps, 297
+     - -14.2 ps, 0
+   * - routed, round 2: setup, hold
+     - -5.0, +5.1 ps
+     - -10.8, -0.5 ps
+     - +3.6, +3.2 ps (closed)
+
+Trial-1.2f's round 1 missed on the lanes' read multiplexer, behind a BUFx2 of the fanout repair with 24 loads
+(172.7 ps of slew), and its round 2 on the slot select again (``u_unpack.value_beat_q[0]`` to
+``u_gather.g_slot[3].value_q[59]``, -10.8 ps) and on a hold path in the stream input (-0.5 ps). The repair's
+fanout limit leaves the select in a chain of four buffers, so it was stopped there, once release-1.2 had closed.
+Release-1.2's round 1 missed on the arbiter's bank compare (``u_gather.same_bank[6]`` to
+``u_xstore.address_q[0][26]``, -14.2 ps), which one repair closed; ``runs/release-1.2.rst`` records the rest.
+
 Power
 -----
 
