@@ -88,7 +88,7 @@ proc build_fanout_trees {max_loads group_loads buffer_cell} {
                 set y [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 2}]] / [llength $group]}]
                 set pins [lmap load $group {get_pins [fanout_pin_name [lindex $load 0]]}]
                 insert_buffer -buffer_cell $cell -net [get_nets [$net getName]] -load_pins $pins \
-                    -location [list $x $y] -buffer_name fanout -net_name fanout
+                    -location [list $x $y] -buffer_name fanout -net_name fanout_net
                 incr buffers
             }
             lappend next $net
@@ -97,4 +97,5 @@ proc build_fanout_trees {max_loads group_loads buffer_cell} {
     }
     puts [format "fanout: %d buffers on %d nets with more than %d loads, groups of at most %d" \
               $buffers $nets $max_loads $group_loads]
+    check_net_names $block
 }

@@ -8,6 +8,7 @@ read_flow_constraints
 set out_dir $::env(OUT_DIR)
 
 # Netlist, DEF and constraints
+check_net_names [ord::get_db_block]
 write_verilog $out_dir/6_final.v
 write_def $out_dir/6_final.def
 write_sdc -no_timestamp $out_dir/6_final.sdc

@@ -55,6 +55,25 @@ proc read_flow_constraints {} {
     }
 }
 
+# No net may share its name with a cell, since a Verilog netlist cannot hold both and signoff's
+# equivalence check then stops in Yosys. With one base name for the buffers and their nets,
+# release-1.2's netlist had a net and a cell named fanout6001.
+proc check_net_names {block} {
+    set cells [dict create]
+    foreach inst [$block getInsts] {
+        dict set cells [$inst getName] 1
+    }
+    set clashes {}
+    foreach net [$block getNets] {
+        if {[dict exists $cells [$net getName]]} {
+            lappend clashes [$net getName]
+        }
+    }
+    if {[llength $clashes] > 0} {
+        error "names: [llength $clashes] nets share their name with a cell, first [lindex $clashes 0]"
+    }
+}
+
 # Logger output of a script, still printed
 proc capture_messages {script} {
     utl::teeStringBegin
