@@ -180,3 +180,43 @@ writes them.
      - 0
      - 8,856
      - 63,926
+   * - trial-1.2d (:doc:`trial-1.2`)
+     - d461575
+     - global route, stopped on the ``rst_n`` bound
+     - -32.0
+     - -32.0
+     - +8.0
+     - 0
+     - -
+     - -
+     - -
+   * - trial-1.2e (:doc:`trial-1.2`)
+     - cc72bca
+     - clock tree, stopped on the ``rst_n`` bound
+     - -22.8
+     - -22.8
+     - +10.6
+     - -
+     - -
+     - -
+     - -
+   * - trial-1.2f (:doc:`trial-1.2`)
+     - 5dbcd3e
+     - routed repair, stopped after round 2 read -10.8 ps
+     - -10.8
+     - -
+     - -0.5
+     - 0
+     - 0
+     - -
+     - -
+   * - trial-1.2g (:doc:`trial-1.2`)
+     - 6985454
+     - whole sign-off, SIGNOFF FAIL on net names
+     - +3.6
+     - 0
+     - +3.3
+     - 0
+     - 0
+     - 9,099
+     - 66,411

@@ -160,7 +160,7 @@ and 5dbcd3e (on A) count both latencies in the bound, which signoff's ``constrai
 trial-1.2c's round-3 database (without the bound at all, ``constrained`` failed: "give an asynchronous one a
 set_max_delay").
 
-Both were started again side by side from empty build folders at 03:15: trial-1.2f (A, 5dbcd3e) and release-1.2
+Both were started again side by side from empty build folders at 03:15: trial-1.2f (A, 5dbcd3e) and trial-1.2g
 (B, 6985454).
 
 .. list-table::
@@ -169,7 +169,7 @@ Both were started again side by side from empty build folders at 03:15: trial-1.
    * - stage
      - trial-1.2c
      - trial-1.2f (A)
-     - release-1.2 (B)
+     - trial-1.2g (B)
    * - placement: setup, area
      - +10.5 ps (on the same global placement), 11,176 um2
      - +5.7 ps, 11,201 um2
@@ -198,9 +198,139 @@ Both were started again side by side from empty build folders at 03:15: trial-1.
 Trial-1.2f's round 1 missed on the lanes' read multiplexer, behind a BUFx2 of the fanout repair with 24 loads
 (172.7 ps of slew), and its round 2 on the slot select again (``u_unpack.value_beat_q[0]`` to
 ``u_gather.g_slot[3].value_q[59]``, -10.8 ps) and on a hold path in the stream input (-0.5 ps). The repair's
-fanout limit leaves the select in a chain of four buffers, so it was stopped there, once release-1.2 had closed.
-Release-1.2's round 1 missed on the arbiter's bank compare (``u_gather.same_bank[6]`` to
-``u_xstore.address_q[0][26]``, -14.2 ps), which one repair closed; ``runs/release-1.2.rst`` records the rest.
+fanout limit leaves the select in a chain of four buffers, so it was stopped there, once trial-1.2g had closed.
+Trial-1.2g's round 1 missed on the arbiter's bank compare (``u_gather.same_bank[6]`` to
+``u_xstore.address_q[0][26]``, -14.2 ps), which one repair closed; the next section records the rest.
+
+trial-1.2g, commit 6985454
+--------------------------
+
+The buffer trees by place and the ``rst_n`` bound, built with ``make signoff SIGNOFF_ARGS=--record JOBS=6
+NUM_CORES=7`` in a clean clone with an empty build folder and the locked files beside it, from 03:15. The
+routed database was ready after 1 h 27 min and the routed repair took 40 minutes. The placement stage took 934 s,
+against 71 s in trial-1.2c, nearly all of it in the tree builder, which looks up each load pin by name in Tcl::
+
+    fix: round 1: setup func SS -14.2 ps, hold func FF +3.1 ps, hold shift FF +3.1 ps, 0 slew and capacitance misses
+    fix: round 1: fix-routed: setup at SS, WNS -14.2 ps, TNS -22.3 ps
+    fix: round 1: fix-routed: hold at FF, WNS -1.3 ps, TNS -1.3 ps
+    fix: round 1: fix-repaired: setup at SS, WNS 15.0 ps, TNS 0.0 ps
+    fix: round 1: fix-repaired: hold at FF, WNS 10.1 ps, TNS 0.0 ps
+    fix: round 1: fix: 364 nets changed
+    fix: round 1: fix: 0 violations left by the router
+    fix: round 2: setup func SS +3.6 ps, hold func FF +3.2 ps, hold shift FF +3.2 ps, 0 slew and capacitance misses
+    fix: final database from fix1.odb
+
+It is the first build since release-1.1c whose routed repair closed, and the first that closed in one repair. The
+worst setup path after it is a slot gate's enable (``u_gather.valid_q[14]`` to
+``u_gather.g_slot[15].slot_gate.gate_4``, +3.6 ps) and the worst hold path the data pin of bank 1's SRAM from its
+write data register (+3.3 ps), which the x write gate now clocks. The design has 66,411 placed cells and
+9,099.2 um2 of cell area (release-1.1c 68,083 and 9,192.7 um2). The leakage recovery moved 30,418 cells to RVT
+(51.2% RVT, 0.6% SLVT).
+
+signoff failed on both designs::
+
+    SIGNOFF FAIL loden_spmv (not signed off): 21 passed; failed: gatesim, equiv, rtl, structure, crossings, power, ir, parasitics; not applicable: frozen, antenna, rebuilt, levels, record
+
+Every failure has one cause. ``flow/fanout.tcl`` named each tree buffer and its output net from the same base,
+so 2,583 nets had the names of cells (``fanout6601`` and on). A Verilog netlist cannot hold both, and each check
+that reads the netlist in Yosys stopped::
+
+    ERROR: Cannot add cell `\fanout6001' because a signal with the same name was already created
+
+and the parasitics check found those nets without parasitics. The slack check passed (setup +3.6 ps at SS, hold
++3.3 ps at FF, shift setup +686 ps), but on parasitics that miss those nets, so it does not stand as a sign-off
+figure. The placement, grid, macros, LVS, DRC, routing, electrical, corners, clocks, constraint, bench,
+coverage, mutant (29 of 30, the survivor ``snap_data[126]`` stuck at 0) and fault checks passed on the closed
+design. Commit b47172f names the nets ``fanout_net*`` and adds ``check_net_names`` after the trees and before
+each netlist is written; on this build's routed database it stops with 2,583 clashes, and the placement stage
+with the new names gives the same slack and area as before (+9.9 ps, 11,416 um2, on trial-1.2c's global
+placement).
+
+To measure the goal all the same, the 2,583 nets were renamed in a scratch copy of the recovered database, and
+``signoff run signoff/loden_spmv_eco.toml --only power`` ran on it (5 minutes). It read 73.80 mW, of it 34.98 mW
+in the SRAMs, so the standard cells drew 38.82 mW, under the goal of 39.4 mW and 11.4% under release-1.1c's
+43.81 mW. This is a scratch run of one check, not a sign-off. ``make power-breakdown``'s two steps then ran on
+that run's activity and TT parasitics (our session reads 73.65 mW, 38.75 mW in the standard cells). Against
+release-1.1c's recovered design (``runs/power-1.1c.rst``):
+
+.. list-table:: power at TT on the banded workload (mW), recovered designs
+   :header-rows: 1
+
+   * - group
+     - release-1.1c
+     - trial-1.2g
+   * - clock tree
+     - 9.81
+     - 7.38
+   * - register clock pins
+     - 9.13
+     - 6.29
+   * - register data and output
+     - 6.30
+     - 6.45
+   * - combinational logic
+     - 12.26
+     - 11.81
+   * - repair and port buffers (with the tree buffers)
+     - 5.58
+     - 6.02
+   * - hold buffers
+     - 0.62
+     - 0.75
+   * - leakage
+     - 1.08
+     - 1.08
+   * - standard cells, our session
+     - 43.74
+     - 38.75
+   * - standard cells, signoff's power check
+     - 43.81
+     - 38.82
+
+.. list-table:: by unit, dynamic power of the standard cells (mW), without the SRAMs and leakage
+   :header-rows: 1
+
+   * - unit
+     - release-1.1c
+     - trial-1.2g
+   * - stream in
+     - 5.11
+     - 3.02
+   * - unpacker
+     - 1.24
+     - 1.80
+   * - gather
+     - 11.45
+     - 10.35
+   * - x store
+     - 1.46
+     - 1.52
+   * - lanes
+     - 13.32
+     - 13.01
+   * - reduction and rounding
+     - 6.77
+     - 6.80
+   * - stream out
+     - 3.17
+     - 1.39
+   * - counters
+     - 0.77
+     - 0.46
+   * - registers
+     - 0.33
+     - 0.31
+   * - top level
+     - 0.06
+     - 0.05
+
+The tree and the register clock pins drew 5.3 mW less, from the clock gates for power and the BUFx6f leaves. The
+input FIFO's entries are now clocked in 22% of cycles, the output FIFO's data in 1%, the x write data in 3% and the
+index beat's columns in 17%. The buffer trees put 0.44 mW back in the buffer group, most of it in the unpacker
+(0.38 to 1.04 mW) and the x store (0.20 to 0.68 mW), whose beat and write data fan out to many loads. The
+registers still clocked every cycle while they hold (the unpacker's end and empty bits, the counters' totals, the
+register block's mirrors, ``same_bank``, ``issue_select_q``, ``m_axis_tdata`` and a few more) draw 0.68 mW in
+their clock pins together.
 
 Power
 -----

@@ -46,10 +46,10 @@ are on the south edge and the clock, reset and scan pins on the north.
 
 ## Toward release 1.2
 
-The main branch now works toward release 1.2, which recovers dynamic power: the recovered design's standard
-cells must draw at most 39.4 mW at TT on the banded workload, 10% under release-1.1c's 43.81 mW, with every other
-target kept (the `[[goal]]` in `signoff/loden_spmv_eco.toml`). Release 1.2 is not built yet. To rebuild the
-signed-off release, check out commit 343578b; `make signoff` on the main branch stops in the routed repair.
+The main branch works toward release 1.2, which recovers dynamic power: the recovered design's standard cells
+must draw at most 39.4 mW at TT on the banded workload, 10% under release-1.1c's 43.81 mW, with every other
+target kept (the `[[goal]]` in `signoff/loden_spmv_eco.toml`). Release 1.2 is not signed off yet. To rebuild the
+signed-off release, check out commit 343578b.
 
 `make power-breakdown` split release-1.1c's power by group, unit and register group (`runs/power-1.1c.rst`).
 About 2,800 registers were clocked every cycle while holding their value, and they drew 3.2 mW in their clock
@@ -61,17 +61,27 @@ pins and about 2 mW more in the tree. The main branch has these changes since 1.
   (44 gates) and `make reset-x` pass on them.
 - BUFx6f leaf buffers in place of BUFx12, and the tree builder's dummy loads placed beside their drivers. In
   release-1.1c one such load, `clkload137`, had read 76.1 ps at SS after a repair round rerouted its branch.
+- Buffer trees by place for data nets with more than 24 loads (`flow/fanout.tcl`), ahead of the electrical
+  repair, which had chained buffers along such nets. On the unpacker's select into the gather slots that chain
+  read -50.1 ps once routed in trial-1.2c, and three routed repairs did not close it.
+- `rst_n`'s one-period bound counts both clock latencies. Without them the path inside the block had the half
+  period less the tree's mean insertion delay, and read -23.1 ps at the clock tree stage once the mean moved 23 ps.
 - The routed repair reads the extraction before the constraints. Read the other way, the port budgets' register
   was chosen without parasitics, which is why its session read release-1.1c's round 2 5.3 ps better than the
   one-corner session.
 - The GDS is written without dates, and the hand-off `MANIFEST` gives the SPEF's checksum without its `*DATE`
   line. `make power-random` reports the random-column workload's power beside the banded one.
 
-Three trial builds of these changes stopped in the routed repair (`runs/trial-1.2.rst`). The last, at commit
-c4f8453, read -4.5 ps at SS after three repairs on the unpacker's select into the gather slots, a path that
-release-1.1c also had to repair. Its round-3 database, the closed design without the leakage recovery, drew 38.70
-mW in its standard cells in signoff's power check, 6.0 mW under release-1.1c's closed design, so the goal looks
-reachable once timing closes. That figure is an estimate from an unfinished build.
+Seven trial builds are recorded in `runs/trial-1.2.rst`. The last, trial-1.2g at commit 6985454, closed timing
+after one routed repair (+3.6 ps of setup at SS, +3.2 ps of hold at FF), and signoff passed its slack,
+electrical, DRC, LVS, routing, clock, constraint, bench, coverage and mutant checks. It did not sign off: the
+fanout trees had given 2,583 nets the names of their buffers, so the netlist held a net and a cell named
+`fanout6001`, and signoff's Yosys steps (equivalence, gate simulation, power, IR drop, the RTL, structure and
+crossing checks, and the frozen check) stopped on it, and the parasitics check found those nets without
+parasitics. Commit b47172f names the nets apart and stops the flow on any net named like a cell. signoff's
+power check on a copy of trial-1.2g's recovered database with those nets renamed read 73.80 mW, 38.82 mW of it
+in the standard cells, under the 39.4 mW goal; that is an estimate from a scratch run, not a sign-off. The
+release build at b47172f was started and had not finished at this commit.
 
 ## What changed since 1.0
 
@@ -125,8 +135,9 @@ power, and the main branch's RTL is frozen again at commit 5aeb15b.
 ## Open and estimated
 
 Release 1.1 is signed off in run release-1.1c, whose `signoff/pending` was empty. On the main branch
-`signoff/pending` holds one row of the project's own, `fix`: the routed repair's -4.5 ps in trial-1.2c, which
-keeps release 1.2 from being built.
+`signoff/pending` is empty too, since no check is known to fail at its commit; but `make signoff` has not yet
+been seen to pass there. The last finished build, trial-1.2g (commit 6985454), failed signoff only through the
+net names that commit b47172f fixes (above).
 
 Also open or estimated:
 
