@@ -490,8 +490,11 @@ with 70, over 221 and 154 um of wire, and read -50.1 ps once routed (97.7 ps of 
 the second buffer), where the global route's estimate had been within 23 ps; three routed repairs each chained
 repeaters on it and did not close it. The repair's own fanout limit builds chains too: with ``set_max_fanout 24``,
 trial-1.2f read -41.6 ps in round 1 with 297 slew and capacitance misses, and -10.8 ps on the slot select in
-round 2. With the trees, 2,589 buffers on 465 nets, release-1.2 read -14.2 ps in round 1 with no miss, and one
-repair closed it. They cost 240 um2 at placement.
+round 2. With the trees, 2,589 buffers on 465 nets, trial-1.2g read -14.2 ps in round 1 with no miss, and one
+repair closed it. They cost 240 um2 at placement. Their nets are named apart from their buffers (``fanout_net*``),
+and the flow stops on any net named like a cell, after the trees and before each netlist is written: in
+trial-1.2g one base name for both gave 2,583 such nets, and every signoff step that reads the netlist in Yosys
+stopped on them.
 
 The hold repairs at the clock tree stage and on the routed database read the port budgets with a minimum delay
 of -10 ps in place of 0 at every input and output (``::port_hold_margin``), which asks 10 ps more of each port

@@ -246,6 +246,21 @@ each netlist is written; on this build's routed database it stops with 2,583 cla
 with the new names gives the same slack and area as before (+9.9 ps, 11,416 um2, on trial-1.2c's global
 placement).
 
+Of the project's own checks, the hand-off, reset, clock gate, floorplan and clock-tree checks passed, and the scan
+shift simulation failed on the same names (Icarus: "'fanout8582' has already been declared in this scope"). The
+clock-tree measurement on the recovered database with the flow's SPEF, whose clock nets the names do not touch::
+
+    mode   corner clock  sinks insertion min/mean/max   skew  port sink slew  max slew  limit  worst slew pin
+    func   SS     clk     8734  359.4  386.3  412.4    53.0  18.1      56.9      62.2   80.0  clkbuf_leaf_36_u_lane[0].lane_unit.gate.gclk/A
+    func   SS     hclk     242   88.0   90.3   94.9     6.9   1.9      32.3      32.3   80.0  u_regs.pass_mirror[24]$_DFFE_PP_/CLK
+    func   FF     clk     8734  214.9  233.0  253.0    38.2  15.0      32.1      54.4   80.0  delaybuf_50_clk/A
+
+So no tree pin is over 62.2 ps at SS after the repair (release-1.1c: 76.1 ps at ``clkload137/A``), the register
+skew is 53.0 ps (67.2 ps) and the port registers are within 18.1 ps of the mean (20.6 ps). The mean insertion
+delay is 33 ps longer than release-1.1c's (386.3 against 352.9 ps). ``make gate-enables`` on the closed database
+read the worst of 172 gate enables at +3.6 ps (``u_gather.g_slot[15].slot_gate.gate_4``, the design's worst
+setup path) and the next at +4.1 ps; release-1.1c's worst was +18.7 ps.
+
 To measure the goal all the same, the 2,583 nets were renamed in a scratch copy of the recovered database, and
 ``signoff run signoff/loden_spmv_eco.toml --only power`` ran on it (5 minutes). It read 73.80 mW, of it 34.98 mW
 in the SRAMs, so the standard cells drew 38.82 mW, under the goal of 39.4 mW and 11.4% under release-1.1c's
