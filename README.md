@@ -141,6 +141,15 @@ net names that commit b47172f fixes (above).
 
 Also open or estimated:
 
+- Release 1.2's build at the main branch's flow has not finished. Trial-1.2g's slack (+3.6 ps of setup at SS, +3.3
+  ps of hold at FF) was read by signoff on parasitics that miss the 2,583 misnamed nets, and its power (38.82 mW in
+  the standard cells) by a scratch run on a renamed copy, so neither is a sign-off figure. Its hold margin at FF
+  is a third of release-1.1c's (9.2 ps), on an SRAM data pin whose write data register the x write gate now
+  clocks.
+- The placement stage takes about 16 minutes with the buffer trees (71 s in trial-1.2c). In a timing session
+  the tree builder's 2,589 `insert_buffer` calls took 992 s after the port buffers, where 1,497 calls on the
+  same placement without the port buffers took 2 s; why is not known.
+
 - The SRAM (fakeram7_256x32) has a typical view only. Its timing at SS and FF (derated by 10%), its leakage and
   its share of the power and IR figures are estimates.
 - IR drop was computed with ideal supplies at the 17 M9 pin shapes of each rail. The chip's own drop to those
