@@ -347,6 +347,18 @@ registers still clocked every cycle while they hold (the unpacker's end and empt
 register block's mirrors, ``same_bank``, ``issue_select_q``, ``m_axis_tdata`` and a few more) draw 0.68 mW in
 their clock pins together.
 
+The build at b47172f
+--------------------
+
+The same command started at b47172f at 05:53 in a clean clone with an empty build folder. Up to the routed
+repair's first reading it gave trial-1.2g's figures exactly, so the new net names changed nothing else:
+placement +9.9 ps, clock tree +1.7 and +10.6 ps, global route -24.7 ps (TNS -1,463.6 ps) and -4.6 ps, its repair
++4.4 and +8.3 ps, and::
+
+    fix: round 1: setup func SS -14.2 ps, hold func FF +3.1 ps, hold shift FF +3.1 ps, 0 slew and capacitance misses
+
+It was still running at 07:22, when this record was written.
+
 Power
 -----
 

@@ -81,7 +81,8 @@ crossing checks, and the frozen check) stopped on it, and the parasitics check f
 parasitics. Commit b47172f names the nets apart and stops the flow on any net named like a cell. signoff's
 power check on a copy of trial-1.2g's recovered database with those nets renamed read 73.80 mW, 38.82 mW of it
 in the standard cells, under the 39.4 mW goal; that is an estimate from a scratch run, not a sign-off. The
-release build at b47172f was started and had not finished at this commit.
+release build at b47172f was started and had not finished at this commit; up to the routed repair's first reading
+it repeated trial-1.2g's figures exactly.
 
 ## What changed since 1.0
 
