@@ -1,5 +1,5 @@
 trial-1.2: the first builds of the power recovery
-================================================
+=================================================
 
 These runs built the clock gates for power, the BUFx6f leaf buffers and, in the last one, the dummy loads beside
 their drivers and the repair session's new reading order, each with ``make signoff SIGNOFF_ARGS=--record JOBS=6
