@@ -7,7 +7,7 @@ edge to the solver's vector unit, and is controlled over AHB-Lite from the south
 and registers is specified in the loden-spmv interface document. These notes give the physical and electrical
 side that the chip needs and cannot read from the views.
 
-The figures are those of run release-1.1c (commit 343578b), the run that signed release 1.1 off, and are of the recovered
+The figures are those of run release-1.2 (commit 558dfb3), the run that signed release 1.2 off, and are of the recovered
 design as its sign-off configuration ``loden_spmv_eco`` reported them, unless a table names another run. The
 tables of pins, clock arrival, port margins, power, leakage, IR drop and scan chains are those that
 ``doc/integration_tables.py`` prints from the run's build folder, and the prose figures around them are not.
@@ -15,7 +15,7 @@ tables of pins, clock arrival, port margins, power, leakage, IR drop and scan ch
 Outline and pins
 ----------------
 
-The outline is 183.6 by 123.12 um, a 3:2 rectangle with west and east as the short edges. The core sits 2.16 um
+The outline is 178.848 by 120.96 um, a near 3:2 rectangle with west and east as the short edges. The core sits 2.16 um
 inside the outline on every side. The block's cells, rows and supply metal keep at least 2.13 um from the
 outline, and only signal wiring enters the ring outside the core. The macro is meant to sit with its west edge
 toward the memory controller's read-return path and its east edge toward the vector unit.
@@ -24,7 +24,7 @@ Each signal pin is a rectangle of 0.024 by 0.3 um that touches the outline. Pins
 on M4 tracks, and pins on the north and south edges on M5 tracks, both at a track pitch of 0.048 um. The stream
 handshake and beat-type pins sit near the middle of their edge, 59.8 to 63.3 um from the south edge.
 
-.. list-table:: Signal pins, from the abstract of run release-1.1c (positions along the edge from the south-west corner)
+.. list-table:: Signal pins, from the abstract of run release-1.2 (positions along the edge from the south-west corner)
    :header-rows: 1
    :widths: 10 44 8 8 30
 
@@ -37,37 +37,37 @@ handshake and beat-type pins sit near the middle of their edge, 59.8 to 63.3 um 
      - ``s_axis_tdata``, ``s_axis_tuser``, ``s_axis_tlast``, ``s_axis_tvalid``, ``s_axis_tready``
      - M4
      - 261
-     - 3.23 to 119.92
+     - 3.23 to 117.76
    * - east
      - ``m_axis_tdata``, ``m_axis_tlast``, ``m_axis_tvalid``, ``m_axis_tready``
      - M4
      - 67
-     - 3.85 to 119.24
+     - 3.85 to 117.08
    * - south
      - ``hclk``, ``hresetn`` and the AHB-Lite ports
      - M5
      - 88
-     - 3.28 to 52.76
+     - 3.28 to 50.99
    * - north
      - ``scan_in[15:0]``
      - M5
      - 16
-     - 4.57 to 51.47
+     - 4.52 to 49.74
    * - north
      - ``rst_n``, ``clk``, ``scan_en``
      - M5
      - 3
-     - 91.12 to 92.46
+     - 88.76 to 90.11
    * - north
      - ``scan_out[15:0]``
      - M5
      - 16
-     - 132.16 to 179.05
+     - 129.08 to 174.35
 
 Layers and keep-out
 -------------------
 
-The block routes its signals on M1 to M7 (its wires are on M2 to M7, and the sign-off of release-1.1c found no
+The block routes its signals on M1 to M7 (its wires are on M2 to M7, and the sign-off of release-1.2 found no
 signal net above M7) and uses M8 and M9 for its supply grid only. The abstract obstructs M1 to M9 and the
 threshold-voltage layers over the whole outline. The chip therefore routes nothing over the macro on M1 to M9,
 and may use only V9 and Pad above it. That is also the way its supply grid reaches the block's M9 straps.
@@ -79,7 +79,7 @@ outside the outline.
 Supply grid and pins
 --------------------
 
-The block has one supply pair, VDD and VSS. Its supply pins are the 17 VDD and 17 VSS straps of its M9 grid,
+The block has one supply pair, VDD and VSS. Its supply pins are the 16 VDD and 16 VSS straps of its M9 grid,
 which run north to south over the whole core. The grid is built by the power grid stage of the flow as below.
 
 .. list-table:: Supply grid (um), with the pitch from one VDD and VSS pair to the next
@@ -130,8 +130,8 @@ which run north to south over the whole core. The grid is built by the power gri
      - vertical
 
 Measured from the macro's origin, the VSS straps start at x = 3.36 + 10.8k um and the VDD straps at
-x = 6.56 + 10.8k um (k = 0 to 16), and each strap runs from y = 2.151 to 120.969 um. The chip must connect all
-34 straps, because the IR analysis below takes all of them as supplies.
+x = 6.56 + 10.8k um (k = 0 to 15), and each strap runs from y = 2.151 to 118.809 um. The chip must connect all
+32 straps, because the IR analysis below takes all of them as supplies.
 
 Clocks
 ------
@@ -141,7 +141,7 @@ each other, and the chip needs no phase relation between them. The port budgets 
 arrival at the block's registers, not from the clock pin. The chip must therefore balance the registers that
 face each interface to the arrival at the block's clock pin plus the mean insertion below, at SS and at FF.
 
-.. list-table:: Clock arrival at the register clock pins from the clock pin (ps), run release-1.1c, with
+.. list-table:: Clock arrival at the register clock pins from the clock pin (ps), run release-1.2, with
    BUFx4_ASAP7_75t_R driving the pin
    :header-rows: 1
    :widths: 12 12 12 12 12 20 20
@@ -155,50 +155,50 @@ face each interface to the arrival at the block's clock pin plus the mean insert
      - port registers
    * - clk
      - SS
-     - 304.8
-     - 328.3
-     - 367.9
-     - 20.6
-     - 363
+     - 332.5
+     - 357.6
+     - 382.9
+     - 20.3
+     - 367
    * - clk
      - TT
-     - 226.5
-     - 244.9
-     - 279.4
-     - 15.7
-     - 363
+     - 247.1
+     - 267.3
+     - 288.4
+     - 16.9
+     - 367
    * - clk
      - FF
-     - 182.6
-     - 198.0
-     - 229.8
-     - 14.6
-     - 363
+     - 197.4
+     - 216.5
+     - 235.8
+     - 15.3
+     - 367
    * - hclk
      - SS
-     - 84.5
-     - 86.8
-     - 92.0
-     - 2.7
+     - 80.9
+     - 83.5
+     - 88.1
+     - 2.4
      - 93
    * - hclk
      - TT
-     - 62.5
-     - 64.8
-     - 68.8
+     - 59.1
+     - 61.7
+     - 65.8
      - 2.3
      - 93
    * - hclk
      - FF
-     - 50.4
-     - 52.7
-     - 56.1
+     - 47.3
+     - 49.9
+     - 53.7
      - 2.3
      - 93
 
 A port register is one that a port path starts or ends at. The specification plans the port registers within
-30 ps of the mean, and signoff holds them within 5% of the period (41.65 ps). At 20.6 ps at SS the release is
-inside both. The skew over all 8,728 clk registers is 63.1 ps at SS (signoff's clock skew).
+30 ps of the mean, and signoff holds them within 5% of the period (41.65 ps). At 20.3 ps at SS the release is
+inside both. The skew over all 8,726 clk registers is 50.4 ps at SS (signoff's clock skew).
 
 The Liberty views also carry each tree, as ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs on ``clk``
 and ``hclk``. They are written behind the BUFx4 driver, with the 5% derates and a further 4 ps each way, so
@@ -246,7 +246,7 @@ hold margin counts from the zero minimum delay. On an input it is how much earli
 the chip's data may change, and on an output it is how much hold the chip's receiving register may need
 beyond that arrival.
 
-.. list-table:: Port margins in functional mode (ps), run release-1.1c, recovered design
+.. list-table:: Port margins in functional mode (ps), run release-1.2, recovered design
    :header-rows: 1
    :widths: 22 6 9 9 9 9 9 9 18
 
@@ -261,98 +261,96 @@ beyond that arrival.
      - worst port (setup SS, hold FF)
    * - matrix stream (west)
      - in
-     - 3.1
-     - 92.8
-     - 138.9
-     - 75.6
-     - 46.8
-     - 27.5
-     - ``s_axis_tdata[213]``, ``s_axis_tdata[47]``
+     - 3.3
+     - 93.0
+     - 137.2
+     - 63.7
+     - 35.5
+     - 15.8
+     - ``s_axis_tdata[204]``, ``s_axis_tdata[18]``
    * - matrix stream (west)
      - out
-     - 80.7
-     - 138.9
-     - 172.7
-     - 158.2
-     - 104.2
-     - 74.0
+     - 99.5
+     - 151.1
+     - 183.1
+     - 142.2
+     - 93.9
+     - 67.4
      - ``s_axis_tready``
    * - result stream (east)
      - in
-     - 44.6
-     - 127.7
-     - 163.2
-     - 30.1
-     - 22.0
-     - 13.8
+     - 23.2
+     - 137.4
+     - 196.3
+     - 73.8
+     - 48.1
+     - 32.4
      - ``m_axis_tready``
    * - result stream (east)
      - out
-     - 133.7
-     - 226.4
-     - 281.0
-     - 101.2
-     - 65.8
-     - 45.7
-     - ``m_axis_tvalid``, ``m_axis_tdata[35]``
+     - 182.8
+     - 251.0
+     - 292.0
+     - 102.1
+     - 65.4
+     - 45.8
+     - ``m_axis_tdata[0]``, ``m_axis_tdata[59]``
    * - AHB-Lite (south)
      - in
-     - 73.8
-     - 330.1
-     - 471.1
-     - 74.9
-     - 45.6
-     - 31.5
-     - ``haddr[2]``, ``hresetn``
+     - 106.8
+     - 345.8
+     - 477.8
+     - 75.6
+     - 46.9
+     - 32.6
+     - ``haddr[7]``, ``hresetn``
    * - AHB-Lite (south)
      - out
-     - 618.7
-     - 687.9
-     - 727.2
-     - 117.0
-     - 75.0
-     - 50.8
-     - ``hrdata[31]``, ``hrdata[22]``
+     - 635.4
+     - 698.8
+     - 734.9
+     - 118.3
+     - 75.9
+     - 51.4
+     - ``hrdata[28]``, ``hrdata[21]``
    * - ``rst_n`` (north)
      - in
-     - 11.9
-     - 118.4
-     - 176.5
+     - 274.4
+     - 314.7
+     - 331.0
      -
      -
      -
      - no hold check
    * - scan (north)
      - in
-     - 113.2
-     - 173.7
-     - 210.6
-     - 42.9
-     - 33.0
-     - 26.1
-     - ``scan_in[5]``, ``scan_in[9]``
+     - 89.4
+     - 152.0
+     - 190.2
+     - 65.1
+     - 40.2
+     - 18.0
+     - ``scan_in[3]``, ``scan_in[10]``
    * - scan (north)
      - out
-     - 45.8
-     - 140.0
-     - 196.1
-     - 127.6
-     - 85.5
-     - 61.4
-     - ``scan_out[4]``, ``scan_out[13]``
+     - 36.8
+     - 129.7
+     - 187.1
+     - 136.6
+     - 89.6
+     - 62.5
+     - ``scan_out[9]``, ``scan_out[3]``
 
-The smallest setup margins are at SS on ``s_axis_tdata[213]`` (3.1 ps), ``rst_n`` (11.9 ps) and
-``m_axis_tready`` (44.6 ps). The flow repairs every port path for 10 ps of hold margin, and the smallest at FF is on
-``m_axis_tready`` (13.8 ps). Over the whole block the worst setup path at SS is that of ``s_axis_tdata[213]``,
-and the worst hold slack at FF is 10.3 ps, on the scan connection from ``u_stream_in.capture_beat_q[0]`` to the
-SI pin of ``u_stream_in.capture_beat_q[11]``, which is timed in both modes. The ``rst_n`` figure is its margin against the one-period bound, since the synchronizer
-retimes both of its edges.
+The smallest setup margins are at SS on ``s_axis_tdata[204]`` (3.3 ps), ``m_axis_tready`` (23.2 ps) and the
+scan outputs (36.8 ps). The flow repairs every port path for 10 ps of hold margin, and the smallest at FF is on
+``s_axis_tdata[18]`` (15.8 ps). Over the whole block the worst setup path at SS is that of
+``s_axis_tdata[204]``, and the worst hold slack at FF is 5.3 ps, on the data pin of bank 1's SRAM from its write
+data register, inside the block. The ``rst_n`` figure is its margin against the one-period bound, since the
+synchronizer retimes both of its edges; since release 1.2 the bound counts both clock latencies, so the figure
+is no longer the half period less the tree's insertion delay.
 
-Release 1.1 is not signed off, because the SE pins of 77 clock gate copies, which the scan enable drives, see up
-to 469 ps of slew at SS (475 ps at FF) against their limit of 320 ps.
-
-In shift mode the ports keep at least 2,206 ps of setup margin at SS (``haddr[2]``) on their 2 ns budget, and
-the scan ports at least 2,560 ps (``scan_out[15]``). The hold margins of each interface are the same as in the
+In shift mode the ports keep at least 2,240 ps of setup margin at SS (``haddr[7]``) on their 2 ns budget, and
+the scan ports at least 2,539 ps (``scan_out[15]``), in the worst slack of each endpoint in signoff's report. The hold margins of each interface are the same as in the
 functional mode.
 
 Resets
@@ -373,10 +371,10 @@ Power
 
 The power below is for the testbench's banded workload, which sustains 2.9994 blocks per cycle with three lanes
 at 1.2 GHz and 600 MHz, at TT (0.70 V). The activity comes from a simulation without cell delays, so glitch
-power is left out. Each SRAM counts its Liberty power (3.38 mW on this workload) plus the 1.0 mW that the
+power is left out. Each SRAM counts its Liberty power (3.37 mW on this workload) plus the 1.0 mW that the
 specification adds for the IR analysis, and that addition is part of the total.
 
-.. list-table:: Power at TT on the banded workload (mW), run release-1.1c, recovered design
+.. list-table:: Power at TT on the banded workload (mW), run release-1.2, recovered design
    :header-rows: 1
    :widths: 50 25 25
 
@@ -384,23 +382,23 @@ specification adds for the IR analysis, and that addition is part of the total.
      - one block
      - 64 instances
    * - total
-     - 78.82
-     - 5,045
+     - 73.84
+     - 4,726
    * - dynamic (total less leakage)
-     - 77.74
-     - 4,975
+     - 72.75
+     - 4,656
    * - leakage
-     - 1.08
-     - 69.4
+     - 1.09
+     - 69.5
    * - of which in the SRAMs
      - 1.03
      - 66.0
    * - of which in the standard cells
      - 0.05
-     - 3.4
+     - 3.5
    * - clock network
-     - 9.82
-     - 628
+     - 7.39
+     - 473
    * - SRAM addition in the total (8 x 1.0 mW)
      - 8.00
      - 512
@@ -408,7 +406,7 @@ specification adds for the IR analysis, and that addition is part of the total.
 The leakage recovery report gives the leakage at the slow corner too. The SRAM has a typical view only, and its
 1.03 mW stands at both corners.
 
-.. list-table:: Leakage after recovery (mW), run release-1.1c, from the recovery ECO's report
+.. list-table:: Leakage after recovery (mW), run release-1.2, from the recovery ECO's report
    :header-rows: 1
    :widths: 50 25 25
 
@@ -417,23 +415,23 @@ The leakage recovery report gives the leakage at the slow corner too. The SRAM h
      - 64 instances
    * - TT
      - 1.08
-     - 69.2
+     - 69.4
    * - SS
-     - 1.52
-     - 97.2
+     - 1.54
+     - 98.8
 
 IR drop
 -------
 
 Sign-off computes the static drop at TT (0.70 V) with the total power above, which takes each SRAM at its
-Liberty power plus 1.0 mW, as if it read every cycle. The supplies are ideal over the whole area of the 17 M9
+Liberty power plus 1.0 mW, as if it read every cycle. The supplies are ideal over the whole area of the 16 M9
 straps of each net, and the limit is 2.5% of the supply on each rail.
 
 Drops at the block and at the chip add. We take the 2.5% as the total from the chip's supply to any cell of the
 block. The block keeps the drop that it was measured at, and the chip's drop to the block's M9 straps must stay
 within the rest.
 
-.. list-table:: IR drop per rail at 0.70 V, run release-1.1c, recovered design
+.. list-table:: IR drop per rail at 0.70 V, run release-1.2, recovered design
    :header-rows: 1
    :widths: 12 22 22 22 22
 
@@ -444,17 +442,17 @@ within the rest.
      - left for the chip
    * - VDD
      - 2.5% (17.5 mV)
-     - 1.19% (8.36 mV)
-     - SRAM of bank 2
-     - 1.31% (9.14 mV)
+     - 1.16% (8.14 mV)
+     - SRAM of bank 6
+     - 1.34% (9.36 mV)
    * - VSS
      - 2.5% (17.5 mV)
-     - 1.20% (8.38 mV)
-     - SRAM of bank 3
-     - 1.30% (9.12 mV)
+     - 1.14% (7.95 mV)
+     - SRAM of bank 6
+     - 1.36% (9.55 mV)
 
-Each block draws 113 mA at TT on this workload (78.82 mW at 0.70 V), or 7.2 A for the 64 instances. The chip's
-drop is to be taken at that current, to the worst point on any of the 34 straps, since the block's figure
+Each block draws 105 mA at TT on this workload (73.84 mW at 0.70 V), or 6.8 A for the 64 instances. The chip's
+drop is to be taken at that current, to the worst point on any of the 32 straps, since the block's figure
 assumes all of them at the supply.
 
 Scan
@@ -465,7 +463,7 @@ registers are ASAP7 SDFH scan flops, which have only an inverted output (QN). Ea
 flop's SI, so the k-th flop from ``scan_in`` (k from 0) holds the shifted bit inverted k times, and a chain of
 odd length inverts from ``scan_in`` to ``scan_out``.
 
-.. list-table:: Scan chains, run release-1.1c
+.. list-table:: Scan chains, run release-1.2
    :header-rows: 1
    :widths: 15 12 18 15 40
 
@@ -474,14 +472,14 @@ odd length inverts from ``scan_in`` to ``scan_out``.
      - ports
      - flops each
      - ``scan_out`` against ``scan_in``
-   * - 0 to 12
+   * - 0 to 10
      - clk
-     - ``[0]`` to ``[12]``
+     - ``[0]`` to ``[10]``
      - 582
      - not inverted
-   * - 13 and 14
+   * - 11 to 14
      - clk
-     - ``[13]``, ``[14]``
+     - ``[11]`` to ``[14]``
      - 581
      - inverted
    * - 15
@@ -498,7 +496,7 @@ SRAMs have no test access, and the chains cover the registers around them.
 
 The chain order can be traced in the netlist. The stitch stage also lists it, with each chain's length and
 inversion, in ``scan_chains.json`` beside the closed database, which is not one of the hand-off views. In
-release-1.1c a shift was simulated through all 16 chains of the recovered database (8,970 flops).
+release-1.2 a shift was simulated through all 16 chains of the recovered database (8,968 flops).
 
 SRAM model
 ----------
@@ -508,7 +506,7 @@ figures that rest on it are estimates:
 
 - its timing at SS and FF, the typical view derated by 10% each way in the block's constraints (5% for the
   standard cells), and the slack of the paths through it
-- its leakage, 0.129 mW per SRAM and 1.03 mW of the block's 1.08 mW at TT, the same at all corners
+- its leakage, 0.129 mW per SRAM and 1.03 mW of the block's 1.09 mW at TT, the same at all corners
 - its power on the workload, and with it the SRAMs' share of the power and IR figures above
 
 Its layout is an empty cell in the GDS and a black box of LEF pins in the sign-off's DRC and LVS.
@@ -546,8 +544,9 @@ manifest. It runs ``make eco-views`` first, which rebuilds whatever is out of da
      - Vt mix before and after recovery, leakage of one block and of 64 at TT and SS, and the worst slack in
        each mode and corner
    * - ``MANIFEST``
-     - size and SHA-256 of each view, the commit of the checkout that collected them, and any files that
-       differed from it
+     - size and SHA-256 of each view, the commit of the checkout that collected them, any files that
+       differed from it, and the SPEF's SHA-256 without its ``*DATE`` line, which changes on every rebuild (the
+       GDS is written without dates)
 
 The port margins above are those of the netlist with its parasitics. Each corner comes with a late and an early
 Liberty model. Use the late model for setup checks and late arrivals and the early model for hold checks and

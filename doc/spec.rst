@@ -464,7 +464,7 @@ since the nets that it changes carry only an estimate, and the placement is lega
 locked. Its session loads both corners, so the port budgets of both count from one register near the mean
 arrival at SS and FF together, where a session of one corner takes its own. It reads the extraction before the
 constraints, and then reads setup at SS up to 1.1 ps worse than a session of one corner on the routed databases
-of run release-1.1c. The design is then routed in detail. The rounds stop after three repairs, and the stage fails if
+of run release-1.1c, and 1.2 ps worse on round 3's database of run release-1.2. The design is then routed in detail. The rounds stop after three repairs, and the stage fails if
 any slack is then below zero. In release-1 a single repair of sizes only read its rerouted nets 9 ps better
 than the final extraction did. A route of the changed nets alone stalled in a trial, with 829 markers left
 after 64 iterations, and sizes alone left the unpacker's broadcast to the slot registers at -16.7 ps, where the
@@ -491,7 +491,12 @@ the second buffer), where the global route's estimate had been within 23 ps; thr
 repeaters on it and did not close it. The repair's own fanout limit builds chains too: with ``set_max_fanout 24``,
 trial-1.2f read -41.6 ps in round 1 with 297 slew and capacitance misses, and -10.8 ps on the slot select in
 round 2. With the trees, 2,589 buffers on 465 nets, trial-1.2g read -14.2 ps in round 1 with no miss, and one
-repair closed it. They cost 240 um2 at placement. Their nets are named apart from their buffers (``fanout_net*``),
+repair closed it. They cost 240 um2 at placement. 1,092 of the buffers are on the scan enable: its port buffer
+takes the net off its port, so the trees see a data net with every SE pin on it. In a timing session on
+trial-1.2g's global placement, the trees' first pass took 695 s: a run of insertions between about the 1,300th
+and the 2,400th took 0.3 to 1.3 s each, and the others about a millisecond. Those slow insertions match the
+scan enable's buffers in number and in order, though the session did not print their nets, and they are most
+of the placement stage's 12 to 16 minutes. Their nets are named apart from their buffers (``fanout_net*``),
 and the flow stops on any net named like a cell, after the trees and before each netlist is written: in
 trial-1.2g one base name for both gave 2,583 such nets, and every signoff step that reads the netlist in Yosys
 stopped on them.

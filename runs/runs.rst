@@ -220,3 +220,13 @@ writes them.
      - 0
      - 9,099
      - 66,411
+   * - release-1.2 (:doc:`release-1.2`)
+     - 558dfb3
+     - empty build folder to GDS, ECO, hand-off, both sign-offs with record and release, SIGNOFF PASS
+     - +3.3
+     - 0
+     - +5.3
+     - 0
+     - 0
+     - 9,102
+     - 66,447

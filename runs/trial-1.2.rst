@@ -351,13 +351,16 @@ The build at b47172f
 --------------------
 
 The same command started at b47172f at 05:53 in a clean clone with an empty build folder. Up to the routed
-repair's first reading it gave trial-1.2g's figures exactly, so the new net names changed nothing else:
+repair's first reading it gave trial-1.2g's figures exactly:
 placement +9.9 ps, clock tree +1.7 and +10.6 ps, global route -24.7 ps (TNS -1,463.6 ps) and -4.6 ps, its repair
 +4.4 and +8.3 ps, and::
 
     fix: round 1: setup func SS -14.2 ps, hold func FF +3.1 ps, hold shift FF +3.1 ps, 0 slew and capacitance misses
 
-It was still running at 07:22, when this record was written.
+It stopped with its session during round 1's repair. The release run, a new start of the same command at
+558dfb3, read the same up to there, and then its first repair changed 296 nets where trial-1.2g's changed 364.
+The names are the one input that differs, and how they steer the repair was not traced. That run needed three
+rounds (the run record release-1.2).
 
 Power
 -----
