@@ -385,9 +385,10 @@ write gate (above), and the rest of the growth has no cause found yet.
 Hand-off
 --------
 
-``build/handoff/MANIFEST`` of this run, as ``make handoff`` wrote it; a rebuild at the same commit and thread
-count is expected to repeat every checksum but the SPEF's, and the SPEF's without its date line, which was not
-tried::
+``build/handoff/MANIFEST`` of this run, as ``make handoff`` wrote it. ``flow/gds.py`` run again on the run's
+recovered DEF, 83 minutes after the ECO had written the GDS, gave the same SHA-256 (979c9252...), so the GDS
+carries no time. A whole rebuild at the same commit and thread count is expected to repeat every checksum but
+the SPEF's, and the SPEF's without its date line; that was not tried::
 
     loden_spmv hand-off views
 

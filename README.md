@@ -164,7 +164,8 @@ Open or estimated:
   0.68 mW in their clock pins together. The specification gives the reason for the unpacker's bits and the
   mirrors; the others were not weighed, since the goal was met.
 - A rebuild at the same commit and thread count is expected to repeat the GDS's checksum and the SPEF's without
-  its date line; two release builds were not compared.
+  its date line; two whole builds were not compared. Writing the GDS again from release-1.2's DEF gave the same
+  checksum.
 - Five earlier starts of release 1.1's first run were stopped early (`runs/release-1.1.rst` lists why), a start
   of release-1.1c's command at commit 79bf133 was lost with its machine, and a start of release 1.2's command at
   commit b47172f stopped with its session in the routed repair.
