@@ -383,11 +383,12 @@ The count grew by 781. Grouped by the cell that drives the net that each chain o
 ad hoc odb script on both closed databases, not committed), the growth is on nets that registers drive:
 ``u_stream_in.capture_beat_q`` 0 to 237, ``u_xstore.u_bank[].sram_bank.write_data`` 505 to 616,
 ``u_stream_out.data_q`` 3 to 58, ``result`` 0 to 41, the counters' three totals 0 to 105, and unnamed logic 321 to
-529, while ``s_axis_tdata`` went from 834 to 794. The capture register, the totals and the result register feed
-the input FIFO entries, the counter snapshot and the output FIFO, which the gates for power now clock, and the x
-write gate clocks the write data. So the new need follows the gated branches' clock arrival against the free
-registers that feed them. The endpoints and their arrivals were not traced one by one, and the balancing of
-those branches was not changed for this release.
+529, while ``s_axis_tdata`` went from 834 to 794. In the RTL the capture register, the totals and the result
+register feed the input FIFO entries, the counter snapshot and the output FIFO, which the gates for power now
+clock; the output FIFO's entries feed the free ``m_axis_tdata`` register; and the x write gate clocks the write
+data into the SRAMs. So the new need sits between the gated branches and the free registers on either side of
+them, where the skew between branches falls. The endpoints and their arrivals were not traced one by one, and
+the balancing of those branches was not changed for this release.
 
 Hand-off
 --------
@@ -425,7 +426,7 @@ What did not pass or was not run
   first repair chose differently was not traced, and the hold repair that broke setup in round 2 is asked for no
   setup margin.
 - Hold at FF is +4.67 ps on the closed design and +5.31 ps on the recovered one, about half of release-1.1c's.
-- The hold buffers grew from 2,546 to 3,327, on nets from free registers into the registers behind the gates
-  for power (above); the gated branches' balancing was not changed to remove that need.
+- The hold buffers grew from 2,546 to 3,327, on paths between the registers behind the gates for power and the
+  free registers beside them (above); the gated branches' balancing was not changed to remove that need.
 - The SRAMs' 34.98 mW rests on the kit's typical-only model, which charges the clock pin on every edge; no clock
   gate ahead of the SRAMs was built.

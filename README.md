@@ -139,9 +139,9 @@ Open or estimated:
   the same path. The flow's hold repair is asked for no setup margin.
 - Hold at FF is +5.3 ps on the recovered design and +4.7 ps on the closed one, against about 9 ps in release
   1.1, on the data pin of bank 1's SRAM from its write data register, which the x write gate now clocks. The
-  hold buffers grew from 2,546 to 3,327, 477 of them on SRAM pins (248 in release 1.1). The growth is on nets
-  from free registers into the registers behind the gates for power (`runs/release-1.2.rst`), and the gated
-  branches' balancing was not changed to remove it.
+  hold buffers grew from 2,546 to 3,327, 477 of them on SRAM pins (248 in release 1.1). The growth is on paths
+  between the registers behind the gates for power and the free registers beside them (`runs/release-1.2.rst`),
+  and the gated branches' balancing was not changed to remove it.
 - The placement stage takes 12 to 16 minutes. Most of it is the buffer trees on the scan enable net (1,092 of
   the 2,589 tree buffers), which the port buffer takes off its port; each insertion on that net takes about a
   second (the specification's timing closure section).
