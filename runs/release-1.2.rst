@@ -75,7 +75,8 @@ Release-1.1c's round 2 failed on the same path, behind a hold buffer of its roun
 and round 4 read +4.7 ps of setup and of hold. The flow's hold repair is asked for no setup margin
 (``repair_timing -hold`` without ``-setup_margin``), so a hold buffer whose delay the repair estimates low can
 break setup; that stays open. The two-corner repair session read round 3's database 1.2 ps worse than the
-one-corner session, within about the 1.1 ps that the specification states for the port budgets' register.
+one-corner session, 0.1 ps more than the most that it read on release-1.1c's databases, and the specification
+now gives both figures.
 
 Sign-off
 --------
@@ -88,12 +89,11 @@ The verdicts, record runs first (``-j 6``) and release runs after (``-j 5``)::
     SIGNOFF PASS loden_spmv_eco: 31 passed; not applicable: antenna, rebuilt, levels
 
 The lock check passed on every run against the locked files beside the clone (3 of 3 items on the closed
-design, 2 of 2 on the recovered one). The closed design's
-release run caught its four faults and passed the record check, 21 of 21. The recovered design's release run caught its five release faults, held the design
-to the closed one (``frozen``, 25 of 25) and passed the record check, 22 of 22. The release runs ended at 11:40
-and 12:05. The recovered
-design's goals passed, 4 of 4, among them the standard-cell power goal (``power_mw - macro_power_mw``, at most
-39.4 mW) at 38.86 mW. signoff's mutation run left one survivor, ``u_counters.snap_data[126]`` stuck at 0 (29 of
+design, 2 of 2 on the recovered one). The closed design's release run caught its four faults and passed the
+record check, 21 of 21. The recovered design's release run caught its five release faults, held the design to
+the closed one (``frozen``, 25 of 25) and passed the record check, 22 of 22. The release runs ended at 11:40 and
+12:05. The recovered design's goals passed, 4 of 4, among them the standard-cell power goal
+(``power_mw - macro_power_mw``, at most 39.4 mW) at 38.86 mW. signoff's mutation run left one survivor, ``u_counters.snap_data[126]`` stuck at 0 (29 of
 30 caught).
 
 Every own check passed in ``make signoff``: hand-off, scan shift (8,968 flops in 16 chains, no mismatch), reset,
