@@ -13,6 +13,12 @@ Ports
 Every port is synchronous to the clock named in its row. The stream ports follow the AMBA AXI4-Stream protocol
 and the register ports the AMBA 3 AHB-Lite protocol.
 
+The bounds in this document hold at the rated clocks, 1.2 GHz on clk and 600 MHz on hclk, at which the design is
+timed and the testbench runs. Either clock may run slower as long as clk stays above three quarters of the hclk
+frequency (450 MHz at 600 MHz hclk), which the clear handshake after ``hresetn`` needs. With a slower clk, the
+bounds given in hclk cycles alone stretch, since part of each is spent in the clk domain. No other clock ratio
+has been simulated.
+
 .. list-table::
    :header-rows: 1
    :widths: 22 8 10 60
@@ -183,9 +189,15 @@ pass. A pass with no end entry and no block gives no result beat. The engine hol
 stable while ``m_axis_tvalid`` is 1 and ``m_axis_tready`` is 0, and ``m_axis_tready`` may stay low for any time
 without loss. Back-pressure reaches ``s_axis_tready`` once the engine's buffers fill.
 
-The last result of a row can only be sent once the engine knows whether it ends the pass. The newest result is
-therefore held until the next result is ready or the pass's TLAST beat has been taken. A pass's last result
-leaves only after its TLAST beat, and the sink sees no result of a pass earlier than that rule allows.
+A result can only be sent once the engine knows whether it ends the pass, so the newest result is held until the
+next result is ready or the pass's TLAST beat has been taken. The next row's result is computed only after the
+engine has taken the value beat that pairs the row's end entry, or the beat that leaves that entry unpaired, even
+when the end entry is empty. A pass's last result leaves only after its TLAST beat, and the sink sees no result
+of a pass earlier than these rules allow.
+
+With the sink ready, no bank conflict and no earlier block waiting to issue, the sink takes the held result at
+the 16th clk edge after the edge that takes the value beat that releases it. When an index beat or the TLAST beat
+releases it, the sink takes it at the 17th clk edge after that beat.
 
 Arithmetic
 ~~~~~~~~~~
@@ -265,7 +277,7 @@ ignored. Bits that the table does not name read 0. A transfer is taken when ``hs
    * - 0x008
      - STATUS
      - RO
-     - 0x00000002 while clk is in reset
+     - 0x00000002 while clk is in reset, with CLEAR_PENDING as it stands
      - [0] BUSY, [1] CLK_RESET, [2] ERROR, [3] CLEAR_PENDING
    * - 0x010
      - PASS_LO
@@ -311,16 +323,27 @@ credit and is out of reset. Clearing it while no pass is open holds ``s_axis_tre
 
 Writing CLEAR with 1 starts a clear. The counters and ERROR are zeroed in the clk domain in one clk cycle. An
 event in that cycle is not counted. CLEAR_PENDING is 1 from the write until the clear has been done and its
-acknowledgement has returned. A CLEAR written while one is pending is merged with it. The counter registers
-read 0 from the write until a snapshot taken after the clear has arrived.
+acknowledgement has returned. It falls within 32 hclk cycles of the write, or of the rising edge of ``rst_n`` if
+that comes later. Once it has fallen, ERROR reads 0 unless the engine has reached a malformed beat since the
+clear. The counter registers read 0 from the write until a snapshot taken after the clear has arrived.
+
+A CLEAR written while one is pending is merged with it and adds no clear of its own, so the counters can keep
+events that came between the earlier clear and the later write. Software that needs the counters to start after a
+given point waits for CLEAR_PENDING to read 0 before it writes CLEAR.
 
 Status
 ~~~~~~
 
 BUSY is 1 while a pass is open at the input or any beat, block or result is inside the engine, including a
-held result. It falls within 16 hclk cycles after the last result has been taken at ``m_axis``. CLK_RESET is 1
-while the clk domain is in reset, seen through a synchronizer. ERROR is the sticky error flag of the clk domain,
-also seen through a synchronizer, and is cleared by CLEAR or by ``rst_n``.
+held result. It reads 1 within 8 hclk cycles after a beat is taken, and falls within 16 hclk cycles after the last
+result has been taken at ``m_axis``. After a pass that gives no result, it falls within 64 clk and 16 hclk cycles
+of that pass's TLAST beat, or of the taking of the last result of the earlier passes if that comes later.
+
+CLK_RESET is 1 while the clk domain is in reset, and follows either edge of ``rst_n`` within 6 clk and 8 hclk
+cycles. ERROR is the sticky error flag of the clk domain and is cleared by CLEAR or by ``rst_n``. It reads 1
+within 32 hclk cycles after the engine reaches a malformed beat. The engine reaches beats in stream order, each
+before any later one. BUSY, CLK_RESET and ERROR cross on synchronizers of their own, so a single read can show
+them one hclk cycle apart.
 
 Counters
 ~~~~~~~~
@@ -336,6 +359,10 @@ snapshot returns the older one.
   beat and not dropped, whatever its operands.
 - STALL counts the clk cycles in which the oldest open row had a block in the issue window that could not issue
   because an older block of the same row took its bank, while a lane was free and the output had credit.
+
+The output has credit while fewer than 17 rows that have closed in the engine are still to be taken at
+``m_axis``, 16 for the output buffer and one for the ``m_axis`` register. A row closes when its end entry and
+its last block have issued. A result taken at a clk edge returns its credit at the next edge.
 
 Resets
 ------
@@ -353,13 +380,17 @@ asserted.
    * - ``rst_n`` alone
      - 16 clk cycles and 8 hclk cycles
      - Empties the engine: input buffer, unpacker, window, lanes, accumulators, output stage. The counters and
-       ERROR are zeroed. The x store keeps its contents. The register block keeps ENABLE, and its counter
-       registers read 0 while CLK_RESET is 1. A clear in progress completes after the reset.
+       ERROR are zeroed. The x store keeps what was written to it. An x beat waits in the input buffer until
+       every block of the earlier passes has read its x, and is lost if the reset comes first, so the entries
+       that an interrupted pass loads are undefined until a later pass loads them again. The register block
+       keeps ENABLE, and its counter registers read 0 while CLK_RESET is 1. A clear in progress completes
+       after the reset.
    * - ``hresetn`` alone
      - 4 hclk cycles
      - Resets the register block: ENABLE to 0, no clear pending, shadows and counter registers to 0. The engine
        keeps running, finishes the open pass and then takes no new pass. The counters keep counting and read
-       again from the first snapshot after the reset, within 32 hclk cycles.
+       again from the first snapshot after the reset, within 32 hclk cycles. The status synchronizers are
+       outside this reset, so STATUS shows BUSY, CLK_RESET and ERROR from the first hclk cycle after it.
    * - both
      - the longer of the two
      - Both of the above.
@@ -404,6 +435,8 @@ Where requests meet
      - the clear completes after the reset
    * - ``hresetn`` and a snapshot in progress
      - the snapshot is taken again after the reset
+   * - a write and a read of one register in consecutive transfers
+     - the read returns the value after the write
 
 Throughput
 ----------
