@@ -195,9 +195,28 @@ engine has taken the value beat that pairs the row's end entry, or the beat that
 when the end entry is empty. A pass's last result leaves only after its TLAST beat, and the sink sees no result
 of a pass earlier than these rules allow.
 
-With the sink ready, no bank conflict and no earlier block waiting to issue, the sink takes the held result at
-the 16th clk edge after the edge that takes the value beat that releases it. When an index beat or the TLAST beat
-releases it, the sink takes it at the 17th clk edge after that beat.
+The figures below hold with the sink ready, no bank conflict and no earlier block waiting to issue, and while the
+engine keeps up with the stream, that is, while it takes each beat at the clk edge after the edge that takes the
+beat at ``s_axis``. They count clk edges from the edge that takes the releasing beat at ``s_axis`` to the edge at
+which the sink takes the result.
+
+- A value beat releases the held result at the 16th edge.
+- A TLAST beat after which no group is short of value beats and no row is open releases the pass's last result
+  at the 17th edge.
+- After an index beat that finds its group short of value beats, or after a TLAST beat, the engine writes in
+  steps, one at each edge from the second edge after the beat: the group's unpaired entries, four to a step, and
+  after TLAST the close of a row left open and then the end of the pass. A result that the nth step releases
+  leaves at the (16 + n)th edge. TLAST on an index beat thus releases the pass's last result at the 21st edge, and
+  the close of a row left open releases the held result one edge before the closed row's result. The engine takes
+  no beat until it has written the steps and, after an index beat, taken that beat.
+
+The engine falls behind the stream by one edge for each edge at which a beat waits and it takes none: the edges
+of the steps above and of an index beat that cuts a group short, and those at which an x beat waits for the blocks
+of earlier passes or a beat waits for room in the issue window. A beat taken at ``s_axis`` meanwhile waits in the
+input buffer, and the figures for it are later by the edges that it waits there. The engine catches up only at
+edges that take no beat at ``s_axis``. A source that sends passes back to back, with no free cycle after each
+TLAST beat, thus sees the figures for every pass after the first one edge later or more, and runs of passes of a
+few beats each put the engine further behind.
 
 Arithmetic
 ~~~~~~~~~~
