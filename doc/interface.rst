@@ -206,9 +206,10 @@ which the sink takes the result.
 - After an index beat that finds its group short of value beats, or after a TLAST beat, the engine writes in
   steps, one at each edge from the second edge after the beat: the group's unpaired entries, four to a step, and
   after TLAST the close of a row left open and then the end of the pass. A result that the nth step releases
-  leaves at the (16 + n)th edge. TLAST on an index beat thus releases the pass's last result at the 21st edge, and
-  the close of a row left open releases the held result one edge before the closed row's result. The engine takes
-  no beat until it has written the steps and, after an index beat, taken that beat.
+  leaves at the (16 + n)th edge. TLAST on an index beat thus releases the pass's last result at the 21st edge, or
+  at the 22nd if a row is still open after its entries, and the close of a row left open releases the held result
+  one edge before the closed row's result. The engine takes no beat until it has written the steps and, after an
+  index beat, taken that beat.
 
 The engine falls behind the stream by one edge for each edge at which a beat waits and it takes none: the edges
 of the steps above and of an index beat that cuts a group short, and those at which an x beat waits for the blocks
